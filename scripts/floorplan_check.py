@@ -13,7 +13,7 @@ from utilization import CELL_COLUMNS
 PIN_COLUMNS = ["name", "direction", "type", "layer", "xmin", "ymin", "xmax", "ymax"]
 CHAIN_COLUMNS = ["chain", "position", "kind", "name"]
 ROW_COLUMNS = ["name", "xmin", "ymin", "xmax", "ymax"]
-SETTINGS = ["FLOOR_UTILIZATION", "FLOOR_ASPECT", "MACRO_CHANNEL_UM", "MACRO_HALO_UM", "MACRO_MASTERS",
+SETTINGS = ["CORE_WIDTH_UM", "CORE_HEIGHT_UM", "MACRO_CHANNEL_UM", "MACRO_HALO_UM", "MACRO_MASTERS",
             "PIN_LAYER", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MAX_SUPPLY_LAYER", "SCAN_CHAINS"]
 
 GROUPS = ["in", "ref", "pyr", "ren0", "ren1", "stat", "core", "scan"]
@@ -30,6 +30,10 @@ PAIRS = [
 
 # Pin groups above each pair
 PAIR_GROUPS = ["in", "ref", "pyr", "ren0", "ren1"]
+
+# Outline fixed at RTL freeze, and the utilization that it gave the frozen netlist
+FROZEN_CORE_UM = (196.56, 98.28)
+START_UTILIZATION = 0.54
 
 # Most that scan, repair and clones may add to the floorplan's utilization
 GROWTH = 0.14
@@ -63,8 +67,8 @@ def port_key(name):
 
 def check_settings(check, settings):
     print("settings")
-    check.expect(abs(float(settings["FLOOR_UTILIZATION"]) - 0.54) < 1e-6, "FLOOR_UTILIZATION is not 0.54")
-    check.expect(abs(float(settings["FLOOR_ASPECT"]) - 0.5) < 1e-6, "FLOOR_ASPECT is not 0.5")
+    outline = (float(settings["CORE_WIDTH_UM"]), float(settings["CORE_HEIGHT_UM"]))
+    check.expect(outline == FROZEN_CORE_UM, f"core set to {outline[0]:g} x {outline[1]:g} um, not the frozen outline")
     check.expect(settings["PIN_LAYER"] == "M5", f"pins on {settings['PIN_LAYER']}, not M5")
     check.expect(layer_number(settings["MIN_ROUTING_LAYER"], "MIN_ROUTING_LAYER") >= 1, "signals below M1")
     check.expect(settings["MAX_ROUTING_LAYER"] == "M7", f"signals up to {settings['MAX_ROUTING_LAYER']}, not M7")
@@ -78,11 +82,12 @@ def check_outline(check, keys, settings):
     core = [number(value, "core") for value in keys["core"].split()]
     width, height = core[2] - core[0], core[3] - core[1]
     print(f"  core {width:.2f} x {height:.2f} um")
-    check.expect(abs(height / width - float(settings["FLOOR_ASPECT"])) < 0.01, f"core is {width:.2f} x {height:.2f} um, not 2:1")
+    check.expect(abs(width - FROZEN_CORE_UM[0]) < 0.001 and abs(height - FROZEN_CORE_UM[1]) < 0.001,
+                 f"core is {width:.2f} x {height:.2f} um, not the frozen {FROZEN_CORE_UM[0]:g} x {FROZEN_CORE_UM[1]:g} um")
     check.expect(die[2] - die[0] > die[3] - die[1], "the long edge is not north")
     core_area = width * height
     utilization = (number(keys["cell_area_um2"], "cell_area_um2") + number(keys["macro_area_um2"], "macro_area_um2")) / core_area
-    target = float(settings["FLOOR_UTILIZATION"])
+    target = START_UTILIZATION
     print(f"  utilization {100 * utilization:.1f} %, floorplan target {100 * target:.0f} %")
     check.expect(target - TOLERANCE <= utilization <= target + GROWTH,
                  f"utilization {100 * utilization:.1f} % outside {100 * (target - TOLERANCE):.1f} to {100 * (target + GROWTH):.0f} %")

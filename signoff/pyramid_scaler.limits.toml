@@ -63,3 +63,8 @@ max = 1536
 [[goal]]
 figure = "bench_max_rendition_latency_cycles"
 max = 19
+
+# Outline at RTL freeze: 54% starting utilization of the frozen netlist, 2:1, die 200.88 x 102.624 um
+[[goal]]
+figure = "die_area_um2"
+max = 20616

@@ -23,14 +23,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core from the utilization, twice as wide as high
-set utilization $::env(FLOOR_UTILIZATION)
-set aspect $::env(FLOOR_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_height 0.27
-set x_grid 0.432
-set core_width [expr {$x_grid * round(sqrt($core_area / $aspect) / $x_grid)}]
-set core_height [expr {$row_height * round($core_width * $aspect / $row_height)}]
+# Take the core outline fixed at RTL freeze
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
+puts [format "utilization at the floorplan %.1f%%" \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Round the die up to the M4 and M5 pitch, so that the pins land on the die's edge
 set margin $::env(CORE_MARGIN_UM)
