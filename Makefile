@@ -45,10 +45,10 @@ endef
 # that an edit elsewhere in flow/config.mk reruns nothing
 SYNTH_SETTINGS = $(foreach name,SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL CORNER ASAP7_USE_VT ADDER_MAP_FILE \
   SYNTH_ARGS ABC_AREA ABC_CLOCK_PERIOD_IN_PS FLOW_DONT_USE,$(name)=$($(name)))
-FLOW_SETTINGS = $(foreach name,ASAP7_USE_VT FLOW_DONT_USE FLOOR_UTILIZATION FLOOR_ASPECT CORE_MARGIN_UM \
+FLOW_SETTINGS = $(foreach name,ASAP7_USE_VT FLOW_DONT_USE CORE_WIDTH_UM CORE_HEIGHT_UM CORE_MARGIN_UM \
   MACRO_CHANNEL_UM MACRO_HALO_UM MACRO_MASTERS PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MAX_SUPPLY_LAYER TAP_DISTANCE_UM PLACE_DENSITY PORT_BUFFER MIN_CLK_ROUTING_LAYER REGISTER_FANOUT \
-  REGISTER_FANOUT_NAMES SCAN_CHAINS,$(name)=$($(name)))
+  REGISTER_FANOUT_NAMES FANOUT_TREE_LOADS FANOUT_BUFFER SCAN_CHAINS,$(name)=$($(name)))
 
 .PHONY: FORCE
 FORCE:
@@ -262,6 +262,7 @@ ci:
 -include flow/backend.mk
 -include flow/scan.mk
 -include flow/views.mk
+-include flow/bus.mk
 
 # ---------------------------------------------------------------- sign-off
 
@@ -285,14 +286,20 @@ final-reports: $(BUILD)/6_final.odb
 	  || failed="$$failed floorplan_check"; \
 	if [ -n "$$failed" ]; then echo "final reports failed:$$failed"; exit 1; fi
 
-# Rebuild everything to GDS, run the sign-off command, then the project's own checks.
+# Draw the final layout with its cells coloured by unit, the picture in the README
+.PHONY: layout-picture
+layout-picture:
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/6_final.odb doc/images/layout.png
+
+# Rebuild everything to GDS and the hand-off views, run the sign-off command, then the project's
+# own checks. The views come first, because sign-off compares the committed ones with them.
 # Every step runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gds
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/pyramid_scaler || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/pyramid_scaler || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory scan-flush || failed="$$failed scan-flush"; \
 	$(MAKE) --no-print-directory test-scan-flush || failed="$$failed test-scan-flush"; \
 	$(MAKE) --no-print-directory bench-figures || failed="$$failed bench-figures"; \

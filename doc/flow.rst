@@ -53,9 +53,11 @@ scratch folder ``build/flowdev``. Every setting is in ``flow/config.mk``.
 Die size
 --------
 
-The core is sized from the synthesized netlist, so it follows the RTL. The floorplan stage adds
-the area of every cell and macro in ``synth.v`` and divides it by the utilization of 54%. The
-core is twice as wide as it is high, with the long edge to the north.
+The core outline was fixed at RTL freeze (commit 03a4f13) and is given to the floorplan as
+fixed numbers (``CORE_WIDTH_UM`` and ``CORE_HEIGHT_UM``), so that later repair raises the
+utilization inside it and never moves it. It was derived once from the frozen netlist: the area
+``A`` of every cell and macro in ``synth.v``, divided by a starting utilization of 54%, with the
+core twice as wide as it is high and the long edge to the north.
 
 .. math::
 
@@ -63,9 +65,10 @@ core is twice as wide as it is high, with the long edge to the north.
 
 The width is rounded to 0.432 um (a whole number of placement sites and M3 and M5 tracks) and the
 height to the 0.27 um row. A margin of 2.16 um surrounds the core, and the die is rounded up to
-the 0.048 um pitch of M4 and M5 so that the pins lie on its edge.
+the 0.048 um pitch of M4 and M5 so that the pins lie on its edge. The die area of 20,616 um\ :sup:`2`
+is the specification's limit on the outline.
 
-.. table:: Floorplan of the current RTL
+.. table:: Outline from the frozen netlist
 
    =======================  ====================
    Figure                   Value
@@ -73,8 +76,11 @@ the 0.048 um pitch of M4 and M5 so that the pins lie on its edge.
    Cell area (synthesis)    7,685 um\ :sup:`2`
    Macro area               2,762 um\ :sup:`2`
    Core                     196.56 x 98.28 um
-   Die                      200.88 x 102.62 um
+   Die                      200.88 x 102.624 um
    =======================  ====================
+
+The floorplan stage prints the utilization that the netlist in hand gives inside this outline,
+and the floorplan check fails when the core differs from it.
 
 Macro row
 ---------
@@ -185,21 +191,38 @@ Placement
 ---------
 
 ABC's buffer chains are removed before global placement, so that repair builds trees from the
-placement. After placement every register named ``phase``, ``coef_sel`` or ``line_addr`` with
-more than 24 loads is cloned, with its loads split into groups by location. Repair then fixes
-slew and capacitance, and a setup repair sizes the buffer trees before legalization. Clock wires
-are estimated on M5, the layer that the clock tree will use.
+placement. After placement every register named ``phase``, ``coef_sel``, ``line_addr``,
+``window_half``, ``e0_source`` or ``e1_source`` with more than 24 loads is cloned, with its loads
+split into groups of at most 23 by location, since scan stitching later adds the next flop's SI
+to each copy. Clock wires are estimated on M5, the layer that the clock tree will use.
 
 Every data and control input gets a BUFx4 at its pin before repair, so that no port drives
-logic directly and the wire to the port registers has a strong driver. The buffers are marked
-dont-touch, so that no later repair removes them. ``core_clk`` feeds the clock tree's root
-buffer, and ``scan_en`` is buffered by repair's fanout tree below.
+logic directly and the wire to the port registers has a strong driver. ``core_clk`` feeds the
+clock tree, and ``scan_en`` gets a fanout tree like any other wide net.
 
-``scan_en`` reaches every flop. Without a limit, repair strings its buffers in one chain, so the
-placement session gives that port alone a fanout limit of 24. A limit on every net was tried
-and cost more than it saved, since repair builds its fanout trees from the smallest buffer.
-The flow SDC also drops the setup check from ``scan_en``, which no mode times at 943 ps, and
-keeps its hold check.
+Wide nets are built as trees before repair. Every signal net with more than 24 loads, clocks
+and tie cells aside, has its loads split into groups of at most 24 by location (halving the set
+along its longer side), and each group gets a BUFx6f at its centre, level by level until the
+driver has at most 24 loads. Repair then only sizes the tree. Left to repair, such a net was
+strung into one chain of buffers along its route, since slew repair walks the route and drops a
+buffer wherever the slew runs out. In run full2, 183 nets at placement had three or more buffers
+in series, up to 15 (a reset fan-out of 269 loads, 488 ps from the driver to the last buffer),
+and both setup misses of that run came from such a chain on the select of trim engine 1's
+coefficients. A fan-out limit in the SDC would also have built trees, but repair then builds
+them from the smallest buffer, and a limit tried earlier on every net cost more than it saved.
+
+.. table:: Buffer chains at placement from the same scan-stitched database (3 or more in series)
+
+   ==========================  ============  ===============  ============  ===========
+   Placement                   Nets          Longest chain    Worst delay   Slow WNS
+   ==========================  ============  ===============  ============  ===========
+   repair only (run full2)     183           15 buffers       488 ps        -8.1 ps
+   trees of at most 24 loads   55            5 buffers        202 ps        -22.5 ps
+   ==========================  ============  ===============  ============  ===========
+
+The chains that remain drive the SRAMs' write masks, whose inputs are large, over 9 loads along
+a macro's pin edge. Those paths have more than 390 ps of slack. The placement stage writes
+``reports/buffer_chains.rpt`` with every net reached over three or more buffers in series.
 
 Clock tree
 ----------

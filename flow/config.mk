@@ -50,9 +50,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # ---------------------------------------------------------------- floorplan
 
-# Utilization of cells and macros, and core outline (height over width)
-FLOOR_UTILIZATION = 0.54
-FLOOR_ASPECT      = 0.5
+# Core outline, fixed at RTL freeze from the frozen netlist at 54% utilization, 2:1. Later
+# repair raises the utilization inside it.
+CORE_WIDTH_UM  = 196.56
+CORE_HEIGHT_UM = 98.28
 
 # Core margin inside the die, a multiple of the row height and the M4 pitch
 CORE_MARGIN_UM = 2.16
@@ -86,22 +87,25 @@ MIN_CLK_ROUTING_LAYER = M5
 # clone, repair chained nine buffers on window_half in run full1.
 REGISTER_FANOUT    = 24
 REGISTER_FANOUT_NAMES = phase coef_sel line_addr window_half e0_source e1_source
+FANOUT_TREE_LOADS  = 24
+FANOUT_BUFFER      = BUFx6f_ASAP7_75t_L
 SCAN_CHAINS        = 8
 SLVT_MAX_SHARE     = 0.32
 STAGE_SPREAD_PS    = 120
 
-export FLOOR_UTILIZATION FLOOR_ASPECT CORE_MARGIN_UM MACRO_CHANNEL_UM MACRO_HALO_UM MACRO_MASTERS
+export CORE_WIDTH_UM CORE_HEIGHT_UM CORE_MARGIN_UM MACRO_CHANNEL_UM MACRO_HALO_UM MACRO_MASTERS
 export FEED_PADS_VDD FEED_PADS_VSS FEED_PAD_UM FEED_POINT_STEP_UM
 export PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_SUPPLY_LAYER TAP_DISTANCE_UM
-export PLACE_DENSITY PORT_BUFFER MIN_CLK_ROUTING_LAYER REGISTER_FANOUT REGISTER_FANOUT_NAMES SCAN_CHAINS
+export PLACE_DENSITY PORT_BUFFER MIN_CLK_ROUTING_LAYER REGISTER_FANOUT REGISTER_FANOUT_NAMES FANOUT_TREE_LOADS FANOUT_BUFFER SCAN_CHAINS
 export SLVT_MAX_SHARE STAGE_SPREAD_PS FLOW_DONT_USE
 
 # ---------------------------------------------------------------- clock tree and routing
 
-# Root buffer near the die centre, fed from core_clk over wide M6 and M7 wires, and the tree's
-# buffers in LVT, the flops' own Vt. Trunk nets of the tree are routed on the same two layers.
+# Feed buffer under the core_clk pin, driving wide M6 and M7 wires to a root buffer near the die
+# centre, and the tree's buffers in LVT, the flops' own Vt. Trunk nets of the tree are routed on the same two layers.
 # Each SRAM has its own buffer for its two clock pins.
-CLOCK_ROOT_BUFFER  = BUFx24_ASAP7_75t_L
+CLOCK_FEED_BUFFER  = BUFx12_ASAP7_75t_L
+CLOCK_ROOT_BUFFER  = BUFx8_ASAP7_75t_L
 CLOCK_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 CLOCK_SRAM_BUFFER  = BUFx8_ASAP7_75t_L
 CLOCK_TRUNK_LAYERS = M6 M7
@@ -109,6 +113,9 @@ CLOCK_TRUNK_LAYERS = M6 M7
 # Gated branches of at least this many registers are delayed to the mean arrival
 CLOCK_BALANCE_SINKS = 500
 CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
+
+# Scan chains are reordered by clock leaf after the tree, in bins of this much arrival
+SCAN_ORDER_BIN_PS = 10
 
 # Hold margin at both corners, in ps. Routed wires took up to 8 ps of hold from the input ports
 # after the clock tree's repair (run route8).
@@ -125,5 +132,5 @@ ROUTE_ADJUSTMENT = 0.25
 # the wires.
 FILL_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
-export CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SRAM_BUFFER CLOCK_TRUNK_LAYERS CLOCK_BALANCE_SINKS \
-  CLOCK_DELAY_BUFFER HOLD_MARGIN_PS SLEW_MARGIN_PCT ROUTE_ADJUSTMENT FILL_MASTERS
+export CLOCK_FEED_BUFFER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SRAM_BUFFER CLOCK_TRUNK_LAYERS CLOCK_BALANCE_SINKS \
+  CLOCK_DELAY_BUFFER SCAN_ORDER_BIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT ROUTE_ADJUSTMENT FILL_MASTERS

@@ -28,17 +28,32 @@ foreach iterm [$feed getITerms] {
   $iterm disconnect
   $iterm connect $root_net
 }
-[$root findITerm A] connect $feed
 [$root findITerm Y] connect $root_net
 $root_net setSigType CLOCK
-$feed setSigType CLOCK
 $root setLocation [expr {([$die xMin] + [$die xMax]) / 2}] [expr {([$die yMin] + [$die yMax]) / 2}]
 $root setPlacementStatus PLACED
+
+# Drive the feed to the root from a buffer under the pin. The port's own driver then sees one
+# small input, and the long wire gets a strong driver, where it took 68 ps and a 134 ps slew
+# at the root in run full2.
+set feed_master [[ord::get_db] findMaster $::env(CLOCK_FEED_BUFFER)]
+set feed_buffer [odb::dbInst_create $block $feed_master clock_feed_buffer]
+set feed_net [odb::dbNet_create $block clock_feed]
+[$feed_buffer findITerm A] connect $feed
+[$feed_buffer findITerm Y] connect $feed_net
+[$root findITerm A] connect $feed_net
+$feed setSigType CLOCK
+$feed_net setSigType CLOCK
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+$feed_buffer setLocation [expr {[$pin_box xCenter] - [$feed_master getWidth] / 2}] \
+  [expr {[$core yMax] - [$feed_master getHeight]}]
+$feed_buffer setPlacementStatus PLACED
 global_connect
 
 # Feed the root at double width and spacing
 create_ndr -name clock_feed -width {M6:M7 *2} -spacing {M6:M7 *2}
-assign_ndr -ndr clock_feed -net core_clk
+assign_ndr -ndr clock_feed -net clock_feed
 
 # Build the tree below the root, clock gates included
 estimate_parasitics -placement
@@ -186,10 +201,29 @@ dict for {gate latencies} $branches {
 }
 estimate_parasitics -placement
 report_stage "cts, balanced"
+set hold_report $::env(BUILD_DIR)/reports/hold_classes.rpt
+file delete $hold_report
+source $::env(PROJECT_DIR)/flow/scripts/hold_classes.tcl
+report_hold_classes "clock tree, before the scan reorder" $::env(HOLD_MARGIN_PS) $hold_report
+
+# Reorder the scan chains by clock leaf, on the fast-corner arrivals
+set arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+  dict set arrivals [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners fast]
+}
+source $::env(PROJECT_DIR)/flow/scripts/scan_reorder.tcl
+reorder_scan_chains $block $::env(SCAN_CHAINS) $arrivals [expr {$::env(SCAN_ORDER_BIN_PS) * 1e-12}]
+estimate_parasitics -placement
+repair_design
+report_stage "cts, scan reordered"
+report_hold_classes "clock tree, before repair" $::env(HOLD_MARGIN_PS) $hold_report
 
 # Repair setup at the slow corner and hold at both
 repair_timing -setup -skip_last_gasp
+set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+puts "hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+report_hold_classes "clock tree, after repair" $::env(HOLD_MARGIN_PS) $hold_report
 
 # Legalize
 detailed_placement
