@@ -188,3 +188,44 @@ their own.
 
 The slack that the netlist, SPEF and SDC give together at SS is written to
 ``reports/views/netlist.rpt``.
+
+Committed abstracts
+-------------------
+
+The abstract and the three timing views are also committed in the repository, so that you can
+place and time the block without running the flow.
+
+.. table:: Committed abstracts
+
+   ===================================  ==================================================
+   File                                 Contents
+   ===================================  ==================================================
+   ``views/pyramid_scaler.lef``         abstract with pins, supply straps, obstructions
+   ``views/pyramid_scaler_ss.lib``      timing view at SS
+   ``views/pyramid_scaler_tt.lib``      timing view at TT
+   ``views/pyramid_scaler_ff.lib``      timing view at FF
+   ===================================  ==================================================
+
+The first line of each file names its generator, ``make views`` with ``flow/scripts/views.tcl``,
+and the run that it was written from. The build writes this line itself, so a new build of the
+same layout gives each committed file back byte for byte. The run on that line is the build
+folder's name (``RUN``, ``pyramid_scaler`` by default). Set ``VIEW_RUN`` only when the build
+folder holds a copy of another run's final stage.
+
+To renew the committed files, run ``make views`` on the signed-off run and copy the four files
+from ``build/pyramid_scaler/views`` into ``views/``.
+
+Sign-off's ``rebuilt`` check compares each committed file with the one just built in
+``build/pyramid_scaler/views``, as the ``[[rebuilt]]`` entries of
+``signoff/pyramid_scaler.toml`` list them. For another build folder, pass ``-D run=NAME`` to
+``signoff run``. The LEF must be equal word for word, where only whitespace may differ, so its
+first line counts as well. The Liberty files are read as Liberty, and every figure must agree
+within 1%, or within 0.5 ps for a timing value. Comments and the date are not compared.
+``make signoff`` builds the views before it runs the sign-off command, so a change to the layout
+that moves the abstract or a figure beyond these bounds fails the check until you commit the new
+files.
+
+Note that the timing in the committed views rests on the kit's abstract SRAM models
+(``fakeregfile_128x64`` and ``fakeregfile_64x64``), which have one typical Liberty view for
+every corner. Every figure that depends on the SRAMs is an estimate, and the second line of each
+Liberty file says so.

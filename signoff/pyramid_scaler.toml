@@ -57,6 +57,27 @@ what = "unread_input"
 names = ["ref_tlast"]
 reason = "the block length comes from the first beat's flags; ref_tlast only has to agree with them"
 
+# Committed abstract and timing views, against those that make views writes into the run's
+# build folder (-D run=NAME for a folder other than build/pyramid_scaler)
+[vars]
+run = "pyramid_scaler"
+
+[[rebuilt]]
+committed = "views/pyramid_scaler.lef"
+built = "build/$run/views/pyramid_scaler.lef"
+
+[[rebuilt]]
+committed = "views/pyramid_scaler_ss.lib"
+built = "build/$run/views/pyramid_scaler_ss.lib"
+
+[[rebuilt]]
+committed = "views/pyramid_scaler_tt.lib"
+built = "build/$run/views/pyramid_scaler_tt.lib"
+
+[[rebuilt]]
+committed = "views/pyramid_scaler_ff.lib"
+built = "build/$run/views/pyramid_scaler_ff.lib"
+
 # Static drop is judged with the bump pads that chip integration lands on the block's M9 straps
 # (doc/spec.rst, Power). Each pad is a run of points along every strap of its rail under it.
 [power]

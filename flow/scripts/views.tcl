@@ -26,6 +26,17 @@ proc read_corner_liberty {corner} {
   }
 }
 
+# Put header lines ahead of a written view
+proc write_header {path args} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set file [open $path w]
+  puts $file [join $args \n]
+  puts -nonewline $file $text
+  close $file
+}
+
 # Read the largest first table value of each arc in a timing view, by pin and timing type
 proc read_view_arcs {path} {
   set file [open $path]
@@ -53,11 +64,11 @@ proc read_view_arcs {path} {
   return $arcs
 }
 
-if {$step in {abstract ss tt ff}} {
+if {$step in {abstract shift ss tt ff}} {
   # Load the final database at the step's corners, with the routed parasitics. The SPEF is read
   # ahead of the constraints, as in sign-off, because the port delays take their reference
   # register from the timed tree, and without parasitics they take another one.
-  if {$step eq "abstract"} {
+  if {$step in {abstract shift}} {
     set corners {SS TT FF}
   } else {
     set corners [string toupper $step]
@@ -73,26 +84,34 @@ if {$step in {abstract ss tt ff}} {
 
   # Leave the port drivers out of a timing view. write_timing_model would count the clock
   # port's BUFx2 into every arc (about 64 ps at SS), where the integrator's own driver belongs.
-  if {$step ne "abstract"} {
+  if {$step in {ss tt ff}} {
     rename set_driving_cell {}
     proc set_driving_cell {args} {
       puts "timing view: driving cell left out"
     }
   }
 
-  # Read the functional constraints on the built tree
+  # Read the mode's constraints on the built tree
+  set mode [expr {$step eq "shift" ? "shift" : "func"}]
   set ::clock_tree_built 1
-  read_sdc $::env(PROJECT_DIR)/flow/constraints/func.sdc
+  read_sdc $::env(PROJECT_DIR)/flow/constraints/$mode.sdc
   set_propagated_clock [all_clocks]
 
+  # Name the generator and the run on the first line of each committed view
+  set origin "written by make views (flow/scripts/views.tcl) from run $::env(VIEW_RUN)"
   if {$step eq "abstract"} {
     # Write the constraints as signed off, and the abstract with its M9 supply pins
     write_sdc -no_timestamp $views/pyramid_scaler_func.sdc
     write_abstract_lef -bloat_occupied_layers $views/pyramid_scaler.lef
+    write_header $views/pyramid_scaler.lef "# pyramid_scaler abstract, $origin"
+  } elseif {$step eq "shift"} {
+    write_sdc -no_timestamp $views/pyramid_scaler_shift.sdc
   } else {
     # Write the corner's timing view
-    write_timing_model -library_name pyramid_scaler_$step -cell_name pyramid_scaler \
-      $views/pyramid_scaler_$step.lib
+    set lib $views/pyramid_scaler_$step.lib
+    write_timing_model -library_name pyramid_scaler_$step -cell_name pyramid_scaler $lib
+    write_header $lib "/* pyramid_scaler timing view at [string toupper $step], $origin */" \
+      "/* The SRAMs are timed on the kit's abstract fakeregfile models, so these figures are estimates */"
   }
 } elseif {$step eq "check"} {
   # Read the abstract back with the kit's technology
