@@ -59,7 +59,10 @@ if {![llength $port_sinks]} {
 }
 puts "[llength $port_sinks] port registers"
 
-# Summarize each corner
+# Summarize each corner, and hold the slow corner to the tree's targets
+set insertion_target $::env(CLOCK_INSERTION_MAX_PS)
+set skew_target $::env(CLOCK_SKEW_MAX_PS)
+set misses {}
 foreach corner [dict keys [dict get $sinks [lindex [dict keys $sinks] 0]]] {
   set values {}
   dict for {pin corners} $sinks {
@@ -70,6 +73,14 @@ foreach corner [dict keys [dict get $sinks [lindex [dict keys $sinks] 0]]] {
   set high [tcl::mathfunc::max {*}$values]
   puts [format "%s: insertion delay mean %.1f ps, min %.1f ps, max %.1f ps, skew %.1f ps" \
     $corner $mean $low $high [expr {$high - $low}]]
+  if {$corner eq "slow"} {
+    if {$mean > $insertion_target} {
+      lappend misses [format "insertion delay %.1f ps over %s ps" $mean $insertion_target]
+    }
+    if {$high - $low > $skew_target} {
+      lappend misses [format "skew %.1f ps over %s ps" [expr {$high - $low}] $skew_target]
+    }
+  }
 
   set worst 0
   set worst_pin ""
@@ -90,6 +101,9 @@ foreach corner [dict keys [dict get $sinks [lindex [dict keys $sinks] 0]]] {
   puts [format "%s: port registers from %.1f to %.1f ps, worst %.1f ps from the mean at %s, %d of %d outside %.1f ps" \
     $corner [tcl::mathfunc::min {*}$port_values] [tcl::mathfunc::max {*}$port_values] $worst $worst_pin \
     $over [llength $port_sinks] $window]
+  if {$over} {
+    lappend misses "$over port registers outside the window at $corner"
+  }
 
   # Show where the SRAM clock pins arrive against the registers
   foreach pin [get_pins -hierarchical */rclk] {
@@ -101,3 +115,12 @@ foreach corner [dict keys [dict get $sinks [lindex [dict keys $sinks] 0]]] {
       [expr {[dict get $arrival $clock $corner] * 1e12}] [expr {[dict get $arrival $clock $corner] * 1e12 - $mean}]]
   }
 }
+
+# Give the verdict against the targets
+if {[llength $misses]} {
+  foreach miss $misses {
+    puts "clock report: $miss"
+  }
+  error "clock report: [llength $misses] targets missed"
+}
+puts "clock report: slow insertion within $insertion_target ps, skew within $skew_target ps, port registers within the window"

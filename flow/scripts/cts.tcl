@@ -58,6 +58,10 @@ assign_ndr -ndr clock_feed -net clock_feed
 # Build the tree below the root, clock gates included
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CLOCK_SINK_CLUSTER) \
+  -sink_clustering_max_diameter $::env(CLOCK_SINK_DIAMETER_UM) \
+  -macro_clustering_size $::env(CLOCK_GATE_CLUSTER) \
+  -macro_clustering_max_diameter $::env(CLOCK_GATE_DIAMETER_UM) \
   -apply_ndr none
 
 # Collect the nets below a clock net, through buffers, that reach register clock pins
