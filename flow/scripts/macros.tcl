@@ -36,7 +36,8 @@ proc find_macro {macros pattern} {
   return [lindex $found 0]
 }
 
-# Center each pair over its stretch, with the left macro on the placement grid
+# Center each pair over its stretch, with the left macro on the 0.432 um placement grid
+set x_grid 0.432
 set placed {}
 foreach pair $macro_pairs stretch [lrange $stretches 0 4] {
   lassign $pair unit left_pattern right_pattern
