@@ -35,7 +35,9 @@ $root setPlacementStatus PLACED
 
 # Drive the feed to the root from a buffer under the pin. The port's own driver then sees one
 # small input, and the long wire gets a strong driver, where it took 68 ps and a 134 ps slew
-# at the root in run full2.
+# at the root in run full2. The feed has no wide-wire rule: between two cell pins, a rule of
+# double width and spacing made the global router count 200 tracks for it in each cell along
+# its route.
 set feed_master [[ord::get_db] findMaster $::env(CLOCK_FEED_BUFFER)]
 set feed_buffer [odb::dbInst_create $block $feed_master clock_feed_buffer]
 set feed_net [odb::dbNet_create $block clock_feed]
@@ -50,10 +52,6 @@ $feed_buffer setLocation [expr {[$pin_box xCenter] - [$feed_master getWidth] / 2
   [expr {[$core yMax] - [$feed_master getHeight]}]
 $feed_buffer setPlacementStatus PLACED
 global_connect
-
-# Feed the root at double width and spacing
-create_ndr -name clock_feed -width {M6:M7 *2} -spacing {M6:M7 *2}
-assign_ndr -ndr clock_feed -net clock_feed
 
 # Build the tree below the root, clock gates included
 estimate_parasitics -placement
