@@ -227,23 +227,89 @@ a macro's pin edge. Those paths have more than 390 ps of slack. The placement st
 Clock tree
 ----------
 
-``core_clk`` enters at the east end of the north edge. ``flow/scripts/cts.tcl`` places a
-BUFx24 root buffer at the die centre and feeds it over a route of double width and spacing on
-M6 and M7. The tree below the root is built by OpenROAD from BUFx4, BUFx8 and BUFx12 in LVT,
+``core_clk`` enters at the east end of the north edge. ``flow/scripts/cts.tcl`` puts a BUFx12
+under the pin, which drives a route on M6 and M7 to a BUFx8 root buffer at the die centre. The
+port's own driver then sees one small input. In run full2 the port drove that 20 fF route into a
+BUFx24 root directly, which took 68 ps and gave the root a 134 ps slew. The feed has no
+wide-wire rule. Between two cell pins, a rule of double width and spacing made the global router
+count 200 tracks for the feed in every cell along its route, and clearing that overflow took 48
+extra iterations. The tree below the root is built by OpenROAD from BUFx4, BUFx8 and BUFx12 in LVT,
 the flops' own Vt, and its trunk nets are routed and estimated on M6 and M7.
+
+The tree builder clusters the register clock pins into leaves and the clock gates into groups,
+and builds an H-tree over each. Of the 8,816 registers, 3,040 are ungated and 5,776 sit behind
+about 100 clock gates, two of which (the trim engines') gate 1,322 registers each. The gated
+path is the longer one: root, the tree over the gates, the gate, and a tree below it. The
+builder balances the ungated registers against it with delay buffers. With its own clustering
+(10 registers within 50 um) the ungated tree had five H-tree levels and took 38 delay buffers,
+six of them in series (174 ps) ahead of every ungated register in run full2. Leaves of up to
+24 registers within 60 um and gate groups of up to 16 within 120 um take a level off both
+trees, and 24 delay buffers then balance them. Larger leaves (32 registers within 80 um) made
+setup worse by 30 ps before repair and were not taken.
 
 The SRAM clock pins are taken off the clock before the tree is built, because the tree builder
 would otherwise give the macros a tree of their own that arrives long before the registers. Each
 SRAM then gets a BUFx8 beside its pins, driven from the net above the register leaf nearest to
-it, so the macro is clocked with the registers around it.
+it, so the macro is clocked about one buffer after the registers around it. The SRAMs' read
+paths into the registers are the block's tightest (under 20 ps of slack at SS in run full2), and
+that late clock is part of their budget.
 
 The tree builder leaves large gated branches early. Every branch of 500 or more registers behind
 a clock gate is delayed toward the mean arrival by BUFx4 cells ahead of its gate, each measured
 as it goes in. That keeps the port registers inside sign-off's port-skew window of 5% of the
-period (47.15 ps). ``make clock-report`` prints the insertion delay, the skew and each port
-register's distance from the mean at both corners.
+period (47.15 ps).
 
-Setup is then repaired at the slow corner and hold at both, with a hold margin of 8 ps.
+.. table:: Targets of the tree at SS, held by ``make clock-report``
+
+   ======================  ===========  ================================================
+   Figure                  Target       Reason
+   ======================  ===========  ================================================
+   Insertion delay (mean)  420 ps       derate pessimism on paths across the die
+   Skew                    60 ps        port window and hold repair
+   Port registers          47.15 ps     sign-off's port window, at every corner
+   ======================  ===========  ================================================
+
+The 5% early and late derates apply to the clock paths as well. Only the part of the tree that
+launch and capture do not share counts, but for a path across the die that is nearly all of
+it, so every 100 ps of insertion takes up to 10 ps from the 943 ps period. At 420 ps that is
+42 ps, about as much again as the setup uncertainty, and the gated path needs about that much
+(feed and root 70 ps, two levels over the gates 70 ps, the gate 45 ps, four levels below the
+largest gate 160 ps, and wire). The skew target keeps every register within 47 ps of the mean
+when the mean sits within 17 ps of the middle of the spread, and it bounds the hold repair on
+register paths, which needed 92 endpoints mended at the fast corner with 69 ps of skew and 27
+with 59 ps. ``make clock-report`` prints the insertion delay, the skew and each port register's
+distance from the mean at both corners, and fails when a target is missed.
+
+After the tree is built, the scan chains are reordered by clock leaf (``flow/scripts/
+scan_reorder.tcl``). The flops of each chain keep their chain and its two ends, and in between
+they are grouped by the leaf net that clocks them. The leaves go in bins of 10 ps of fast-corner
+arrival, latest bin first, and by a nearest-neighbour walk inside a bin. A shift path inside a
+leaf sees almost no skew, and one between bins is launched later than it is captured, so hold
+needs almost no buffers on shift paths. Stitched by location alone in run full2, 1,018 shift
+paths were under the hold margin at the fast corner before repair. The reorder adds about 8 mm
+of wire to the chains (27 mm in all), so repair_design runs once more before setup repair.
+
+Setup is then repaired at the slow corner and hold at both, with a hold margin of 8 ps. The
+stage writes ``reports/hold_classes.rpt``, which counts the hold endpoints under the margin by
+class, before the reorder, before repair and after it.
+
+.. table:: Hold endpoints under the 8 ps margin at FF before repair, on one placement (worst slack)
+
+   ===========================  ==============  ===================  ===================
+   Class                        Stock leaves    Stock leaves,        Leaves of 24,
+                                                reordered            reordered
+   ===========================  ==============  ===================  ===================
+   Scan shift (Q to SI)         994 (-42.7 ps)  59 (-41.4 ps)        61 (-42.1 ps)
+   Input port                   11 (-15.5 ps)   11 (-15.5 ps)        10 (-14.2 ps)
+   SRAM input                   623 (-71.6 ps)  622 (-71.6 ps)       550 (-50.2 ps)
+   Register to register         97 (-26.8 ps)   92 (-26.8 ps)        27 (-8.4 ps)
+   Hold repair cells            not run         2,607                1,971
+   ===========================  ==============  ===================  ===================
+
+The SRAM inputs are what hold repair is left with. The macros' Liberty asks for about 50 ps of
+hold at their inputs, and their clock arrives after the registers that feed them. Clocking them
+earlier would move the same time out of the read paths, which have none to spare. Run full2 put
+5,926 hold buffers in at this stage.
 
 Routing
 -------
