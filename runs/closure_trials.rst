@@ -182,5 +182,24 @@ and 24 within 160 um.
 The flow takes v2 (commit 1fba280). Its global route needed about 48 extra iterations to clear
 the overflow (9 min 27 s, against 43 s and 4 iterations in run full2) and ended with none, at
 434 mm of wire against 423 mm. Before repair there it read -36.2 ps WNS and -3.0 ns TNS, against
--44.7 ps and -4.2 ns in run full2, and no hold endpoint under zero. Where the extra congestion
-sits was not read, since the router only writes its map when overflow remains.
+-44.7 ps and -4.2 ns in run full2, and no hold endpoint under zero. After repair and the
+incremental route it read -50.5 ps WNS and -0.74 ns TNS, against -19.6 ps and -0.18 ns in run
+full2: setup repair had reached -19.0 ps, and legalization and the rerouted nets lost the rest,
+with the fast corner's setup WNS falling from 222 to 166 ps.
+
+A first pass of the global router with no extra iterations (``-allow_congestion
+-congestion_iterations 0``) on v2's clock tree showed where the congestion was:
+
+::
+
+   violation type: Horizontal congestion
+   	srcs: net:clock_feed
+   	comment: capacity:18 usage:200 overflow:182
+   	bbox = (112.2900, 51.3000) - (112.8600, 51.8700) on Layer -
+
+The new feed net from the buffer under the pin to the root kept the double width and spacing
+rule that the port's net had in run full2, and between two cell pins the router counted 200
+tracks for it in each cell along its route. Without the rule the same pass leaves 23 congested
+cells instead of 70, each with an overflow of 1 to 7 (the rest sit over the variance unit's
+wide nets near the north edge and at an SRAM's pin edge). The flow routes the feed without the
+rule (commit 1bb3e62). The clean-checkout run that follows is the first with it.
