@@ -40,9 +40,10 @@ scratch folder ``build/flowdev``. Every setting is in ``flow/config.mk``.
    scan swap        ``2_3_scan_swap.odb``        every flop to its SDFH twin
    global place     ``3_1_global_place.odb``     placement, register clones
    scan stitch      ``3_2_scan_stitch.odb``      eight chains by location
-   repair           ``3_3_repair_design.odb``    input buffers, slew, capacitance and fanout repair
+   repair           ``3_3_repair_design.odb``    input buffers, fanout trees, slew and capacitance
    detail place     ``3_4_detail_place.odb``     setup repair, legalization
-   clock tree       ``4_1_cts.odb``              root buffer, tree, SRAM clock buffers, repair
+   clock tree       ``4_1_cts.odb``              feed and root buffers, tree, SRAM clock
+                                                 buffers, scan reorder, repair
    global route     ``5_1_grt.odb``              routing estimate, repair, incremental route
    detailed route   ``5_2_route.odb``            M2 to M7, antenna check
    eco              ``5_3_eco.odb``              repair on extracted parasitics, ECO route

@@ -4,97 +4,238 @@ Pyramid scaler integration
 The pyramid scaler is delivered as one flat hard macro, 200.88 x 102.624 um, with every signal
 pin on M5 along the north edge and its supply on the M9 straps of its own grid. Signals inside
 the block use M1 to M7, so a top-level route may pass over it only on layers above M9. The block
-has one clock, ``core_clk``, at 943 ps, and a synchronous active-low reset, ``core_rst_n``. The
-interface specification gives the ports, stream formats and registers, and this page covers what
-you need to place, supply, time and test the block.
+has one clock, ``core_clk``, at 943 ps, and a synchronous active-low reset, ``core_rst_n``. Ports,
+stream formats and registers are given in the interface specification.
+
+The abstract and timing views committed in ``views/`` are those of run full2. The flow has
+changed since then (clock feed buffer, clock tree clustering and scan reorder), so every figure
+below that names run full2 describes that layout and not the one that the flow builds now.
+
+Pins
+----
+
+The 315 signal pins are on M5 at the north edge of the die, each 0.024 um wide and 0.192 um
+deep (y = 102.432 to 102.624 um), centred on the M5 tracks. From west to east they are grouped
+by interface in the order of the interface specification's port table, and inside each bus
+bit 0 comes first. The groups sit above the SRAM pairs that serve them, and the last stretch
+holds the statistics, clock, reset and scan pins.
+
+.. table:: Pin groups, west to east (pin centres in the committed abstract)
+
+   ==========================  =====  ===================  ===========
+   Pins                        Count  x (um)               Pitch (um)
+   ==========================  =====  ===================  ===========
+   ``in_*``                    48     2.508 to 34.572      0.672 to 0.72
+   ``ref_*``                   72     35.148 to 67.452     0.432 to 0.48
+   ``pyr_*``                   52     67.980 to 100.140    0.624 to 0.672
+   ``ren0_*``                  28     101.004 to 132.636   1.152 to 1.2
+   ``ren1_*``                  28     133.788 to 165.372   1.152 to 1.2
+   ``stat_*``                  68     166.140 to 191.388   0.336 to 0.384
+   ``core_clk``                1      191.772
+   ``core_rst_n``              1      192.108
+   ``scan_en``, ``scan_in``,   17     192.492 to 198.540   0.336 to 0.384
+   ``scan_out``
+   ==========================  =====  ===================  ===========
+
+Some pins carry no function in the block. ``ref_tlast`` is not read, although the interface
+specification asks the switch to drive it. ``stat_tdata[55]`` to ``[63]`` are 0 in every
+record. ``scan_out[i]`` is driven by the last register of scan chain i, so it toggles with that
+register in functional mode.
 
 Supply
 ------
 
-VDD and VSS are the M9 straps of the block, 1.6 um wide on a 5.4 um pitch for each rail. Land
-16 um bump pads on them as the specification's Power section gives them, eight a rail in two
-rows at y = 25 and 75 um, alternating between the rails every 25 um along a row. The static drop
-is signed off with the pads feeding every strap of their rail under them. A different bump map
-needs a new drop analysis: change ``FEED_PADS_VDD`` and ``FEED_PADS_VSS`` in
-``flow/config.mk``, run ``make feed-points`` and run sign-off's ``ir`` check again.
+VDD and VSS are the vertical M9 straps of the block's grid, 1.6 um wide on a 5.4 um pitch for
+each rail, with the two rails 2.7 um apart. They run from y = 2.151 to 100.449 um.
 
-The SRAMs draw most of the power, in a strip along the south edge, so keep the pads of the
-south row.
+.. table:: M9 supply straps in the committed abstract
 
-Clock and reset
----------------
+   ======  ======  ======================  =======  =======
+   Rail    Straps  First centre x (um)     Pitch    Width
+   ======  ======  ======================  =======  =======
+   VDD     36      6.86                    5.4 um   1.6 um
+   VSS     37      4.16                    5.4 um   1.6 um
+   ======  ======  ======================  =======  =======
 
-``core_clk`` enters at the east end of the north edge and drives one BUFx24 at the die centre,
-which feeds the block's clock tree. The SRAMs hang on the register tree. The insertion delay
-from the pin to the registers is in the timing views (``core_clk`` minimum and maximum clock
-tree path), and you balance the top-level clock to the block against it.
+The static drop is signed off with 16 um bump pads landed on these straps, eight a rail, as the
+specification's Power section gives them. The pads stand in two rows, 25 um apart along a row
+and alternating between the rails. Their centres are set in ``flow/config.mk`` (``FEED_PADS_VDD``,
+``FEED_PADS_VSS`` and ``FEED_PAD_UM``).
 
-``core_rst_n`` is registered at its pin, so it may come from any register of the top level in
-the ``core_clk`` domain. Hold it low for at least four cycles.
+.. table:: Bump pad centres (x in um, from the die's lower left corner)
+
+   ======  ===============================  ===============================
+   Rail    Row at y = 25 um                 Row at y = 75 um
+   ======  ===============================  ===============================
+   VDD     12.5, 62.5, 112.5, 162.5         37.5, 87.5, 137.5, 187.5
+   VSS     37.5, 87.5, 137.5, 187.5         12.5, 62.5, 112.5, 162.5
+   ======  ===============================  ===============================
+
+A pad feeds every strap of its rail that lies wholly under it. ``make feed-points`` turns the pads
+into points 2 um apart along those straps and writes them into ``[power]`` of
+``signoff/pyramid_scaler.toml``, where sign-off's ``ir`` check reads them. If your bump map
+differs, change the pad settings, run ``make feed-points`` and then
+``signoff run signoff/pyramid_scaler.toml --only ir``, because the drop below holds only for
+these pads.
+
+.. table:: Static drop and power of run full2 (estimates on the abstract SRAMs)
+
+   =======================  ===========================  ==================
+   Figure                   Run full2                    Limit
+   =======================  ===========================  ==================
+   Static drop, VDD         1.69% (11.8 mV)              3% of 0.7 V
+   Static drop, VSS         1.52%                        3% of 0.7 V
+   Power on the workload    104.0 mW                     recorded
+   =======================  ===========================  ==================
+
+The ten SRAMs stand in a strip along the south edge and draw about three quarters of the
+power, so the worst drop is at a macro between two pads of the south row. Keep those pads.
+
+Clock
+-----
+
+``core_clk`` enters at x = 191.772 um on the north edge. A BUFx12 sits under the pin at the top
+of the core, so the pin drives one small input. The BUFx12 drives the feed net on M6 and M7 to a
+BUFx8 root buffer at the die centre, and the feed has no wide-wire rule. The tree below the root
+is built by OpenROAD from BUFx4, BUFx8 and BUFx12 in LVT, with leaves of up to 24 registers
+within 60 um and the clock gates grouped by up to 16 within 120 um. Every branch of 500 or more
+registers behind a clock gate is delayed toward the mean arrival by BUFx4 cells ahead of its gate.
+
+Each SRAM has a BUFx8 of its own beside its clock pins, driven from the net above the register
+leaf nearest to it, so the SRAMs are clocked about one buffer after the registers around them.
+
+The port budgets count from the mean clock arrival at the block's registers (see `Port timing`_),
+so you balance the top-level clock against that arrival. ``make clock-report`` prints the mean
+insertion delay, the skew and each port register's distance from the mean at SS and FF, and fails
+when the tree misses a target. The minimum and maximum insertion delay from the pin are also arcs
+of the timing views (see `Timing views`_).
+
+.. table:: Clock tree targets and the tree of run full2
+
+   ==================================  ============  =================  =================
+   Figure                              Target (SS)   Run full2, SS      Run full2, FF
+   ==================================  ============  =================  =================
+   Mean insertion delay                420 ps        442.2 ps           250.1 ps
+   Skew                                60 ps         70.9 ps            46.4 ps
+   Port registers from the mean        47.15 ps      32.1 ps            not recorded
+   ==================================  ============  =================  =================
+
+Run full2 had no feed buffer. Its pin drove the route to the centre into a BUFx24 root, which is
+why its timing views give ``core_clk`` an input capacitance of 20.2 fF. A view written from the
+current flow gives the BUFx12 input instead.
+
+Reset
+-----
+
+``core_rst_n`` is synchronous in both directions. It reaches only register inputs, through the
+BUFx4 at its pin, and it is timed with the input budget like any other input. Drive it from a
+register of the top level in the ``core_clk`` domain. The shortest low time and the behaviour of
+the ports around reset are given in the interface specification (section Reset).
 
 Port timing
 -----------
 
-Every port is timed against the mean clock arrival at the block's registers, with the budgets
-below. The inputs see a BUFx2 driver and the outputs a 4 fF load. Every data and control input
-has a BUFx4 at its pin inside the block, and every output is driven by a register.
+Every port is timed against the mean clock arrival at the block's registers, the SRAMs aside.
+The constraints take as reference the clock pin of the one register that lies nearest that mean
+at every corner (``-reference_pin``). An input delay of 380 ps means that the input arrives at
+most 380 ps after the clock reaches that register, which leaves the block 563 ps of the period
+less the setup uncertainty. An output delay of 420 ps leaves your logic 420 ps before the next
+edge at that arrival. The minimum of 0 ps means that an input must be held until that arrival,
+and that no output changes before it. Every register on a port path lies within 47.15 ps (5% of
+the period) of the mean at every corner, which sign-off's ``clocks`` check holds.
 
-.. table:: Port budgets in ``func`` mode (ps, after the mean clock arrival)
+.. table:: Port budgets (ps, after the mean clock arrival)
 
-   ========  ===========  ===========
-   Ports     Minimum      Maximum
-   ========  ===========  ===========
-   inputs    0            380
-   outputs   0            420
-   ========  ===========  ===========
+   =======  ==========  ==============  ==============  ===============  ===============
+   Mode     Period      Input minimum   Input maximum   Output minimum   Output maximum
+   =======  ==========  ==============  ==============  ===============  ===============
+   func     943 ps      0               380             0                420
+   shift    5 ns        0               380             0                420
+   =======  ==========  ==============  ==============  ===============  ===============
 
-Scan and modes
---------------
+The constraints drive every input with a BUFx2 and load every output with 4 fF. Every input
+except ``core_clk`` and ``scan_en`` has a BUFx4 at its pin inside the block, and ``scan_en``
+drives a tree of BUFx6f buffers. Every output is driven by a register with no logic between
+them. A ``scan_out`` pin whose chain-end register also drives logic has a BUFx4 of its own.
 
-Scan is full, with eight chains from ``scan_in[i]`` to ``scan_out[i]`` and ``scan_en`` as the
-shift enable of every scan flop and the test enable of every clock gate. The scan flop has only
-an inverted output, so each chain inverts at every stage. In ``func`` mode ``scan_en`` must be
-held at 0, and in ``shift`` mode at 1 with the clock at 5 ns. ``stat_tdata[55]`` to ``[63]`` are
-always 0, and ``ref_tlast`` is not read.
+Scan
+----
+
+Scan is full. After the floorplan every flip-flop is replaced by the SDFH of the same drive and
+Vt, which has only an inverted output, and after global placement the flops are stitched into
+eight chains from ``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is the shift enable of every
+scan flop and the test enable of every clock gate, so every gated register shifts.
+
+The chains are cut as eight vertical slices of equal flop count, chain 0 in the west, and each
+is stitched as a snake of 5.4 um bands. After the clock tree is built, the flops inside each
+chain are reordered by the clock leaf that drives them, which cuts the hold repair on shift
+paths. The reorder keeps each chain's flops, its first and last flop and its length, so the scan
+ports keep their nets. The chains differ in length by at most one flop. In run full2 each held
+1,102 flops. Scan stitching writes the chains of the current layout with their lengths and end
+flops into ``reports/scan_chains.txt`` of the build folder.
+
+Every flop inverts, so a pattern comes back at ``scan_out[i]`` after exactly the chain's length
+in cycles, inverted when that length is odd. ``make scan-flush`` shifts patterns through every
+chain of the final netlist at 5 ns and checks this, and ``make test-scan-flush`` shows that it
+fails on a cut chain.
+
+.. table:: Scan modes
+
+   ========  ============  ==============  ====================================================
+   Mode      ``scan_en``   Clock period    Constraints
+   ========  ============  ==============  ====================================================
+   func      0             943 ps          ``func.sdc``, ``pyramid_scaler_func.sdc`` in the views
+   shift     1             5 ns            ``shift.sdc``, ``pyramid_scaler_shift.sdc`` in the views
+   ========  ============  ==============  ====================================================
+
+A capture cycle is a functional cycle, timed in ``func`` at 943 ps. Each mode holds ``scan_en`` at a
+constant, so a change of ``scan_en`` is not timed in either mode. Switch it only while
+``core_clk`` is stopped. In run full2 shift met setup by 4.05 ns and hold by 5.9 ps.
 
 Hand-off views
 --------------
 
-The pyramid scaler is handed to chip integration as one hard macro. Its views are written from
-the final stage (``6_final.odb``, ``6_final.v``, ``6_final.spef`` and ``6_final.gds``) into
-``build/pyramid_scaler/views`` and checked by one command:
+The views are written from the final stage of a build folder (``6_final.odb``, ``6_final.v``,
+``6_final.spef`` and ``6_final.gds``) into ``build/RUN/views`` (``build/pyramid_scaler/views`` by
+default) and checked by one command, which runs the flow first if the final stage is missing:
 
 .. code-block:: sh
 
    make views
 
-The views are rewritten when the content of the final stage's files, of the constraints or of
-``flow/scripts/views.tcl`` changes. Each OpenROAD session runs on 4 threads, and the whole
-target takes about 8 minutes.
+The views are rewritten when the content of one of their inputs changes. These are the final
+stage's files, ``func.sdc``, ``shift.sdc``, ``flow.sdc``, ``flow/scripts/views.tcl`` and the
+settings ``ASAP7_USE_VT`` and ``VIEW_RUN``. The two register reports are written again on every
+run. Each
+OpenROAD session runs on 4 threads, and the whole target takes about 14 minutes.
 
 .. table:: Hand-off views
 
-   ===========================  ================================================  ===========================
-   File                         Contents                                          Written by
-   ===========================  ================================================  ===========================
-   ``pyramid_scaler.gds``       layout                                            copy of ``6_final.gds``
-   ``pyramid_scaler.lef``       abstract with pins, supply straps, obstructions   ``write_abstract_lef``
-   ``pyramid_scaler.v``         gate-level netlist without fill and tap cells     copy of ``6_final.v``
-   ``pyramid_scaler.spef``      routed parasitics                                 copy of ``6_final.spef``
-   ``pyramid_scaler_func.sdc``  functional-mode constraints as signed off         ``write_sdc``
-   ``pyramid_scaler_ss.lib``    timing view at SS                                 ``write_timing_model``
-   ``pyramid_scaler_tt.lib``    timing view at TT                                 ``write_timing_model``
-   ``pyramid_scaler_ff.lib``    timing view at FF                                 ``write_timing_model``
-   ===========================  ================================================  ===========================
+   ======================================  ================================================  ===========================
+   File                                    Contents                                          Written by
+   ======================================  ================================================  ===========================
+   ``pyramid_scaler.gds``                  layout                                            copy of ``6_final.gds``
+   ``pyramid_scaler.lef``                  abstract with pins, supply straps, obstructions   ``write_abstract_lef``
+   ``pyramid_scaler.v``                    gate-level netlist without fill and tap cells     copy of ``6_final.v``
+   ``pyramid_scaler.spef``                 routed parasitics, for every corner               copy of ``6_final.spef``
+   ``pyramid_scaler_func.sdc``             functional-mode constraints as signed off         ``write_sdc``
+   ``pyramid_scaler_shift.sdc``            shift-mode constraints as signed off              ``write_sdc``
+   ``pyramid_scaler_ss.lib``               timing view at SS                                 ``write_timing_model``
+   ``pyramid_scaler_tt.lib``               timing view at TT                                 ``write_timing_model``
+   ``pyramid_scaler_ff.lib``               timing view at FF                                 ``write_timing_model``
+   ``pyramid_scaler_register_fanout.rpt``  loads of every watched control register           ``scripts/register_fanout.py``
+   ``pyramid_scaler_stage_balance.rpt``    worst arrival of each pipeline stage              ``scripts/stage_balance.py``
+   ======================================  ================================================  ===========================
+
+The kit has one set of extraction rules, so the one SPEF serves every corner.
 
 Abstract
 ~~~~~~~~
 
 The abstract is the size of the die, with every signal pin on M5 at the north edge. VDD and VSS
-are the M9 straps of the core grid, and you connect the supply to these straps at the feed
-points that the specification gives (section Power). The abstract is written with
-``-bloat_occupied_layers``, so each layer from M1 to M9 carries one obstruction over the area
-that the block uses, and no top-level wire on those layers may cross the block.
+are the M9 straps of the core grid, where you land the bump pads (see `Supply`_). The abstract is
+written with ``-bloat_occupied_layers``, so each layer from M1 to M9 carries one obstruction over
+the area that the block uses, and no top-level wire on those layers may cross the block.
 
 Timing views
 ~~~~~~~~~~~~
@@ -108,10 +249,10 @@ clock-to-output delays, which hides hold violations at the top level.
 
 The views are timed with ``func.sdc`` less its ``set_driving_cell``. The session turns that one
 command into a no-op while the constraints are read, so everything else in them applies. The
-BUFx2 that ``func.sdc`` puts on ``core_clk`` would otherwise be counted into every arc. It drives
-the whole clock input net and adds about 64 ps to every arc at SS. ``write_timing_model`` also
-sets the port delays, port loads and derates of the constraints aside, so the views are nominal
-and your own derates apply at the top level.
+BUFx2 that ``func.sdc`` puts on ``core_clk`` would otherwise be counted into every arc, where your
+own clock driver belongs. In run full2 it drove the whole clock input net and added about 64 ps
+to every arc at SS. ``write_timing_model`` also sets the port delays, port loads and derates of
+the constraints aside, so the views are nominal and your own derates apply at the top level.
 
 Every arc is taken from the ``core_clk`` port, so it contains the block's clock insertion delay.
 Times are in ps and capacitances in fF.
@@ -137,8 +278,9 @@ VDD and VSS appear in the views as plain pins, because ``write_timing_model`` wr
 ``pg_pin`` groups.
 
 The figures below are from the views of run full2, at the smallest load in the tables and the
-larger of rise and fall. ``make views`` writes the same figures for the current layout to
-``reports/views/figures.rpt``, for the slowest clock-to-output arc at SS, the fastest at FF and the largest setup arc.
+larger of rise and fall. ``make views`` writes the same figures for the layout in hand to
+``reports/views/figures.rpt`` of the build folder, for the slowest clock-to-output arc at SS, the
+fastest at FF and the largest setup arc.
 
 .. table:: Timing views of run full2 (ps)
 
@@ -156,12 +298,13 @@ Constraints
 
 ``pyramid_scaler_func.sdc`` is ``func.sdc`` as the block was signed off, written by ``write_sdc``
 from a session with the SS, TT and FF Liberty and the routed SPEF loaded. It holds what
-``func.sdc`` sets as plain commands: the 943 ps clock, propagated, with its uncertainty, the 5%
-derates and 10% on the SRAMs, ``scan_en`` held at 0, the BUFx2 driver and 4 fF load on the ports,
-and the port delays. The port delays count from the clock pin of one register
-(``-reference_pin``), the one nearest the mean clock arrival at all three corners, so the file
-is valid only with this netlist. It has no ``set_units`` line and must be read with libraries in
-ps and fF, as the ASAP7 libraries are.
+``func.sdc`` sets as plain commands: the 943 ps clock, propagated, with 30 ps of setup and 8 ps of
+hold uncertainty, the 5% derates and 10% on the SRAMs, ``scan_en`` held at 0, the BUFx2 driver
+and 4 fF load on the ports, and the port delays. ``pyramid_scaler_shift.sdc`` is written the same
+way from ``shift.sdc``, with the clock at 5 ns and ``scan_en`` held at 1. The port delays count
+from the clock pin of one register (see `Port timing`_), so each file is valid only with this
+netlist. Neither file has a ``set_units`` line, so you must read them with libraries in ps and
+fF, as the ASAP7 libraries are.
 
 Checks
 ~~~~~~
@@ -174,7 +317,7 @@ their own.
    ====================  ==========================================================================
    Views                 Fails when
    ====================  ==========================================================================
-   SPEF and SDC reads    a name in the SPEF or the SDC matches nothing in the design (OpenSTA
+   SPEF and SDC reads    a name in the SPEF or in either SDC matches nothing in the design (OpenSTA
                          only warns about these, so the logs are searched for the warnings)
    abstract              it does not read with the ASAP7 technology LEF, is not a block, has no
                          VDD power pin or VSS ground pin, has a supply pin off M9 or a pin
@@ -184,10 +327,13 @@ their own.
                          SS and smallest at FF
    netlist, SPEF, SDC    the netlist has no module ``pyramid_scaler``, the SPEF is of another
                          design, or the three do not read together on the ASAP7 cells
+   register reports      a report gives no verdict, or a watched register drives more than 24
+                         loads, or a pipeline stage lies more than 120 ps from the worst
    ====================  ==========================================================================
 
-The slack that the netlist, SPEF and SDC give together at SS is written to
-``reports/views/netlist.rpt``.
+A register report that misses its limit is kept in the views folder, so that you can see what
+missed. The slack that the netlist, SPEF and functional SDC give together at SS is written to
+``reports/views/netlist.rpt`` of the build folder.
 
 Committed abstracts
 -------------------
@@ -212,8 +358,9 @@ same layout gives each committed file back byte for byte. The run on that line i
 folder's name (``RUN``, ``pyramid_scaler`` by default). Set ``VIEW_RUN`` only when the build
 folder holds a copy of another run's final stage.
 
-To renew the committed files, run ``make views`` on the signed-off run and copy the four files
-from ``build/pyramid_scaler/views`` into ``views/``.
+The files in ``views/`` now are those of run full2. They will be replaced by the files of the
+signed-off run. To renew them, run ``make views`` on that run and copy the four files from
+``build/pyramid_scaler/views`` into ``views/``.
 
 Sign-off's ``rebuilt`` check compares each committed file with the one just built in
 ``build/pyramid_scaler/views``, as the ``[[rebuilt]]`` entries of
@@ -223,9 +370,30 @@ first line counts as well. The Liberty files are read as Liberty, and every figu
 within 1%, or within 0.5 ps for a timing value. Comments and the date are not compared.
 ``make signoff`` builds the views before it runs the sign-off command, so a change to the layout
 that moves the abstract or a figure beyond these bounds fails the check until you commit the new
-files.
+files. A build of the current flow fails it against the files of run full2 for this reason.
 
-Note that the timing in the committed views rests on the kit's abstract SRAM models
-(``fakeregfile_128x64`` and ``fakeregfile_64x64``), which have one typical Liberty view for
-every corner. Every figure that depends on the SRAMs is an estimate, and the second line of each
-Liberty file says so.
+Abstract SRAMs
+--------------
+
+The ten SRAMs are the kit's ``fakeregfile_128x64`` (nine) and ``fakeregfile_64x64`` (one, in
+octave 3). The kit gives them a LEF, one typical Liberty view and no layout. Everything in the
+table below rests on these models, so every figure that depends on the SRAMs is an estimate.
+
+.. table:: What rests on the abstract SRAMs
+
+   ========================  ====================================================================
+   Item                      How it depends on the SRAM models
+   ========================  ====================================================================
+   Layout                    the block's GDS holds an empty cell for each SRAM
+   Timing                    the one typical view serves SS, TT and FF, with a 10% derate either
+                             way in the constraints. The SRAM read paths are the tightest in the
+                             block (under 20 ps of slack at SS in run full2), and the SRAM inputs
+                             ask for about 50 ps of hold
+   Timing views              every arc through an SRAM, as the second line of each Liberty file
+                             says
+   Power and drop            each SRAM's Liberty energy (1.345 pJ for every clock edge on each of
+                             its two clock pins) plus 2 mW that sign-off adds, against a grid
+                             sized for 8 mW a macro
+   Simulation                the bench and the gate-level runs use the behavioural models in
+                             ``tb/models/``
+   ========================  ====================================================================

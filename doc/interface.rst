@@ -10,7 +10,7 @@ Ports
 -----
 
 All ports are on the north edge, west to east in the order of this table.
-Buses are numbered from bit 0.
+Buses are numbered from bit 0, and bit 0 is the westmost pin of its bus.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Buses are numbered from bit 0.
    * - ``in_tlast``
      - in
      - 1
-     - last beat of a row or of a configuration packet
+     - last beat of a row, or of a configuration packet (not read on configuration beats)
    * - ``in_tvalid``
      - in
      - 1
@@ -50,7 +50,7 @@ Buses are numbered from bit 0.
    * - ``ref_tlast``
      - in
      - 1
-     - last beat of a block
+     - last beat of a block, not read by the block (see `Reference stream`_)
    * - ``ref_tvalid``
      - in
      - 1
@@ -62,7 +62,7 @@ Buses are numbered from bit 0.
    * - ``pyr_tdata``
      - out
      - 40
-     - four 10-bit samples in column order
+     - four 10-bit samples in column order, sample i in bits 10i+9 to 10i
    * - ``pyr_tuser``
      - out
      - 6
@@ -82,11 +82,11 @@ Buses are numbered from bit 0.
    * - ``ren0_tdata``
      - out
      - 20
-     - two 10-bit samples in column order
+     - two 10-bit samples of rendition 0 in column order, sample i in bits 10i+9 to 10i
    * - ``ren0_tuser``
      - out
      - 4
-     - plane (bits 1 to 0), first row (bit 2), last row (bit 3)
+     - plane (bits 1 to 0), first output row (bit 2), last output row (bit 3)
    * - ``ren0_tkeep``
      - out
      - 2
@@ -98,15 +98,31 @@ Buses are numbered from bit 0.
    * - ``ren0_tvalid``
      - out
      - 1
-     - rendition beat valid
-   * - ``ren1_*``
+     - rendition 0 beat valid
+   * - ``ren1_tdata``
      - out
-     - as ``ren0_*``
-     - rendition 1
+     - 20
+     - two 10-bit samples of rendition 1, as ``ren0_tdata``
+   * - ``ren1_tuser``
+     - out
+     - 4
+     - as ``ren0_tuser``
+   * - ``ren1_tkeep``
+     - out
+     - 2
+     - as ``ren0_tkeep``
+   * - ``ren1_tlast``
+     - out
+     - 1
+     - as ``ren0_tlast``
+   * - ``ren1_tvalid``
+     - out
+     - 1
+     - rendition 1 beat valid
    * - ``stat_tdata``
      - out
      - 64
-     - one record, see `Statistics stream`_
+     - one record (see `Statistics stream`_), bits 63 to 55 always 0
    * - ``stat_tuser``
      - out
      - 2
@@ -130,15 +146,15 @@ Buses are numbered from bit 0.
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, 0 in functional mode
+     - shift enable of every scan flop and test enable of every clock gate, 0 in functional mode
    * - ``scan_in``
      - in
      - 8
-     - scan chain inputs
+     - bit i is the input of scan chain i, not read while ``scan_en`` is 0
    * - ``scan_out``
      - out
      - 8
-     - scan chain outputs, tied low in the RTL and connected at scan stitching
+     - bit i is the output of scan chain i, see `Scan ports`_
 
 Ingress stream
 --------------
@@ -182,6 +198,7 @@ Configuration commands
 
 A configuration packet is a sequence of beats with ``in_tuser`` bit 0 set, ended by ``in_tlast``.
 Every beat is one command, and commands take effect in order.
+The block reads only ``in_tdata`` of a configuration beat, so ``in_tlast`` and ``in_tuser`` bits 4 to 1 are ignored there.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +244,7 @@ The reset value applies after ``core_rst_n``; registers marked "none" keep their
    * - 0x001
      - ``PHASES``
      - 4 to 0
-     - ``TRIM_PHASES``
+     - 8 (``TRIM_PHASES``)
      - number of coefficient phases, read only
    * - 0x100 + E
      - ``CTRL``
@@ -258,7 +275,7 @@ The reset value applies after ``core_rst_n``; registers marked "none" keep their
      - ``ORIGIN_Y_LUMA``
      - 23 to 0
      - 0
-     - first output row position in luma source rows
+     - first output row position in luma source rows, 12 fractional bits
    * - 0x106 + E
      - ``ORIGIN_Y_CHROMA``
      - 23 to 0
@@ -325,7 +342,9 @@ A band is 16 rows high except the last band of a stripe, whose height is the rem
 A half block is always the last block of its band and follows a full block.
 A block that starts a stripe also starts a band, so bit 0 is only ever sent with bit 1.
 The flags and the block height define the number of beats in a block, and ``ref_tlast`` must agree with them.
+The block does not read ``ref_tlast``, and an assertion in the RTL checks in simulation that it agrees.
 ``ref_tready`` is low while the window store location of the next beat is still to be read by the search in progress, and never longer than the rest of that search.
+After the last beat of a block, ``ref_tready`` is low for at least one cycle, until the search has started on that block.
 
 Statistics stream
 -----------------
@@ -387,9 +406,9 @@ Rows of one octave leave in the order in which the octave produces them, and bea
    :header-rows: 1
 
    * - Octave
-     - Luma row
+     - Luma samples a row
      - Luma rows
-     - Chroma row
+     - Chroma samples a row
      - Chroma rows
    * - 1
      - W/2
@@ -413,6 +432,7 @@ Rendition streams
 -----------------
 
 An enabled trim engine sends its rows of every plane in the order in which they complete.
+An engine whose ``CTRL`` bit 0 is clear sends nothing, and its ``renN_tvalid`` stays low.
 The cycle of every sample is fixed by the rendition schedule in the specification.
 In each cycle a rendition port carries zero, one or two samples of one row, in column order, one sample always in lane 0.
 ``renN_tuser`` bit 2 marks the plane's first output row and bit 3 its last, and ``renN_tlast`` marks the beat that carries the row's last sample.
@@ -420,7 +440,7 @@ In each cycle a rendition port carries zero, one or two samples of one row, in c
 Reset
 -----
 
-``core_rst_n`` is sampled on every rising edge.
+``core_rst_n`` is sampled on every rising edge, and it must be held low for at least four cycles.
 Let edge 0 be an edge that samples it low.
 
 .. list-table::
@@ -442,6 +462,7 @@ No beat is accepted from edge 1 to edge R + 3.
 Data in flight, the line stores and the window store contents are not cleared, because every row and block starts from its own first row or first band.
 The coefficient registers keep their values.
 A reset in mid-stripe ends that stripe, and the switch must start the next stripe from its first row and the next motion band from a block that starts a stripe.
+After a reset from power-up, no ``tready``, ``tvalid``, ``tlast``, ``tkeep`` or ``tuser`` output is unknown from the cycle after edge R + 3.
 
 Order where requests meet
 -------------------------
@@ -467,3 +488,12 @@ Order where requests meet
      - accepted into store locations that the search no longer reads; a first block of a band loads the rows that the search has passed and waits for the rest
    * - pyramid beats of different octaves
      - octave 1 first, then 2, then 3; rows are never mixed within a beat
+
+Scan ports
+----------
+
+In the RTL, ``scan_out`` is tied low and ``scan_in`` is not read, because scan flops and chains are inserted by the layout flow.
+The netlist replaces every flip-flop with a scan flip-flop whose scan input is taken while ``scan_en`` is 1, and stitches eight chains from ``scan_in[i]`` to ``scan_out[i]``.
+There ``scan_out[i]`` follows the inverted state of the last register of chain i, so it toggles in functional mode, and a gate-level simulation differs from the RTL on it.
+On every other port the netlist is equivalent to the RTL with ``scan_en`` at 0.
+The integration notes (section Scan) give the chains, their lengths and the shift mode.

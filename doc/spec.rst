@@ -5,7 +5,7 @@ The pyramid scaler takes one video stream of stripes from the cluster's stream s
 The statistics are the variance of 8x8 luma blocks at half scale and a motion search over 16x16 luma blocks at quarter scale.
 The block is a flat ASAP7 hard macro with one clock, ``core_clk``, at 943 ps (1.06 GHz), ten 1R1W SRAM macros and about 50,000 placed cells.
 Four copies serve one video transcoder, one for each encoder cluster.
-Ports, registers and stream formats are in the interface specification (doc/interface.rst), which this document does not repeat.
+Ports, registers and stream formats are in the interface specification, which this document does not repeat.
 
 Data flow
 ---------
@@ -241,7 +241,7 @@ Clock gates (``clock_gate``, the ICGx1 cell with its test enable on ``scan_en``)
 The wrapper ORs the local reset into the enable, because a gated register would otherwise miss the synchronous reset whenever its gate happens to be closed.
 
 Scan is full.
-Every flip-flop is replaced by a scan flip-flop after the floorplan, and eight chains from ``scan_in`` to ``scan_out`` are stitched by location after global placement.
+Every flip-flop is replaced by a scan flip-flop after the floorplan, and eight chains from ``scan_in`` to ``scan_out`` are stitched by location after global placement and reordered by clock leaf once the clock tree is built.
 The kit's scan flip-flop has only an inverted output, so each chain inverts at every stage, which the flush test allows for.
 
 The block is one flat level, so there is no hierarchy to time flat and no share of the IR-drop limit to hand to a lower level.

@@ -101,7 +101,7 @@ export SLVT_MAX_SHARE STAGE_SPREAD_PS FLOW_DONT_USE
 
 # ---------------------------------------------------------------- clock tree and routing
 
-# Feed buffer under the core_clk pin, driving wide M6 and M7 wires to a root buffer near the die
+# Feed buffer under the core_clk pin, driving M6 and M7 wires to a root buffer near the die
 # centre, and the tree's buffers in LVT, the flops' own Vt. Trunk nets of the tree are routed on the same two layers.
 # Each SRAM has its own buffer for its two clock pins.
 CLOCK_FEED_BUFFER  = BUFx12_ASAP7_75t_L

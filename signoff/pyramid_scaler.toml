@@ -79,7 +79,7 @@ committed = "views/pyramid_scaler_ff.lib"
 built = "build/$run/views/pyramid_scaler_ff.lib"
 
 # Static drop is judged with the bump pads that chip integration lands on the block's M9 straps
-# (doc/spec.rst, Power). Each pad is a run of points along every strap of its rail under it.
+# (the specification, Power). Each pad is a run of points along every strap of its rail under it.
 [power]
 # Feed points, written by make feed-points
 sources.VDD = [

@@ -83,7 +83,8 @@ if {$step in {abstract shift ss tt ff}} {
   }
 
   # Leave the port drivers out of a timing view. write_timing_model would count the clock
-  # port's BUFx2 into every arc (about 64 ps at SS), where the integrator's own driver belongs.
+  # port's BUFx2 into every arc (about 64 ps at SS in run full2), where the integrator's own
+  # driver belongs.
   if {$step in {ss tt ff}} {
     rename set_driving_cell {}
     proc set_driving_cell {args} {
