@@ -158,47 +158,27 @@ foreach net [dict values $changed] {
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 if {[dict size $changed]} {
-  # Route the changed nets. The router keeps every other wire as it is, and stops on kept wires
-  # in two ways: with DRT-1231 (a pin without access point) on a kept net beside a change, or
-  # with violations between a new route and a kept wire, which it never takes up. The nets
-  # named there lose their wires as well, and the route runs again.
-  set route_args [list -output_drc $reports/drc.rpt -or_seed 1 -verbose 1]
-  set attempt 1
-  while {1} {
-    set nets {}
-    if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
-      foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-        set iterm [$block findITerm $pin]
-        if {$iterm ne "NULL"} {
-          lappend nets [$iterm getNet]
-        }
-      }
-    } elseif {[drt::detailed_route_num_drvs]} {
-      set message "[drt::detailed_route_num_drvs] violations"
-      set file [open $reports/drc.rpt]
-      foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
-        lappend nets [$block findNet $name]
-      }
-      close $file
-    } else {
-      break
+  # Route the whole block again from its global route, with every signal wire removed. Routing
+  # only the changed nets keeps every other wire, and the router can neither move a kept wire
+  # nor reach a pin behind one. In the clean-checkout run at commit 83f3f91 it stopped twice on
+  # DRT-1231 at a kept net beside a change, and then five times on the same 103 violations
+  # against kept wires in the crowded north-west corner.
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
     }
-    set cleared 0
-    foreach net [lsort -unique $nets] {
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-      }
-    }
-    puts "eco: route $attempt stopped on $message, so $cleared more nets are routed from the start"
-    if {!$cleared || [incr attempt] > 5} {
-      write_db $::env(BUILD_DIR)/5_3_eco-failed.odb
-      error "detailed route failed: $message"
-    }
+  }
+  puts "eco: $cleared nets routed again from the global route"
+  detailed_route -output_drc $reports/drc.rpt -or_seed 1 -verbose 1
+  if {[drt::detailed_route_num_drvs]} {
+    write_db $::env(BUILD_DIR)/5_3_eco-failed.odb
+    error "detailed route left [drt::detailed_route_num_drvs] violations"
   }
 
   # Stop on unrouted nets, and keep that database for inspection
-  puts "eco: detailed route finished without violations in $attempt runs"
+  puts "eco: detailed route finished without violations"
   if {![design_is_routed]} {
     write_db $::env(BUILD_DIR)/5_3_eco-failed.odb
     error "detailed route left unrouted nets"
