@@ -327,9 +327,12 @@ extracted clock arrivals. It repairs what the extracted wires show. Slew repair 
 buffer trees on Steiner estimates. Setup repair only sizes, swaps pins and clones, and it is
 timed on the global route's estimate, which reads slower than the routed wires, so it leaves a
 margin. Hold repair inserts delay buffers with the 8 ps margin. Every unchanged cell is locked
-while the new and resized cells are legalized, and only the nets whose pins changed are routed
-again. When the router stops on a kept wire beside a change (DRT-1231, or a violation that it
-does not take up), that net loses its wire too and the route runs again, at most five times.
+while the new and resized cells are legalized. The changed nets are routed globally, and then
+every signal wire is removed and the whole block is routed again from its global route. Routing
+only the changed nets kept every other wire, and the router can neither move a kept wire nor
+reach a pin behind one. In run full3 it stopped twice on DRT-1231 at kept nets beside a change,
+and then three times on the same 103 violations against kept wires in the crowded north-west
+corner.
 
 The final stage then fills the rows, writes the netlist, extracts again, reads the constraints
 again and reports setup and hold at each corner.

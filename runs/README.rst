@@ -109,3 +109,39 @@ runs/signoff.csv holds sign-off's reference figures of run full2, written by ``m
      - none
      - 0 (router and the kit's DRC deck)
      - 9,308 cells (68,083), 63.1%
+   * - e0 (runs/closure_trials.rst)
+     - 7001751 placement on full2's stitched database
+     - detailed placement
+     - -8.1
+     - -0.13
+     - not measured
+     -
+     -
+     - 58,905 instances
+   * - e4 (runs/closure_trials.rst)
+     - placement of 5ded5ed on full2's stitched database
+     - detailed placement
+     - -22.5
+     - -0.08
+     - not measured
+     -
+     -
+     - 58,837 instances
+   * - c3 (runs/closure_trials.rst)
+     - clock tree of 5ded5ed on e4
+     - clock tree
+     - -22.7
+     - -0.04
+     - +11.1 SS, +6.4 FF
+     -
+     -
+     - 63,841 cells, 61.4%
+   * - v2 (runs/closure_trials.rst)
+     - clock tree of 1fba280 on e4
+     - global route
+     - -50.5
+     - -0.74
+     - +10.4 SS, +4.8 FF
+     - none after 48 extra iterations
+     -
+     - 62,430 cells, 60.5%
