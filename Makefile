@@ -255,7 +255,9 @@ ci:
 	$(MAKE) --no-print-directory flow-ci
 	@echo "ci: floorplan check on a bad floorplan"
 	$(MAKE) --no-print-directory test-floorplan-check
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: bus power report on a missing and a broken activity file"
+	$(MAKE) --no-print-directory test-bus-power
+	@echo "ci: 6 passed, 0 failed"
 
 # ---------------------------------------------------------------- back end and scan simulation
 
