@@ -325,9 +325,11 @@ The eco stage (``flow/scripts/eco.tcl``) extracts the routed design and reads th
 each corner on its own, then reads the constraints again, because the port delays follow the
 extracted clock arrivals. It repairs what the extracted wires show. Slew repair builds its
 buffer trees on Steiner estimates. Setup repair only sizes, swaps pins and clones, and it is
-timed on the global route's estimate, which reads slower than the routed wires, so it leaves a
-margin. Hold repair inserts delay buffers with the 8 ps margin. Every unchanged cell is locked
-while the new and resized cells are legalized. The changed nets are routed globally, and then
+timed on the global route's estimate, which reads slower than the routed wires. It works to a
+setup margin of 10 ps on top of that, because the whole block is routed again afterwards and new
+routes move each path's slack by a few picoseconds either way. Hold repair inserts delay buffers
+with the 8 ps margin. Every unchanged cell is locked while the new and resized cells are
+legalized. The changed nets are routed globally, and then
 every signal wire is removed and the whole block is routed again from its global route. Routing
 only the changed nets kept every other wire, and the router can neither move a kept wire nor
 reach a pin behind one. In run full3 it stopped twice on DRT-1231 at kept nets beside a change,

@@ -92,8 +92,10 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -start_incremental
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
+# Setup is repaired to a margin of 10 ps, because the whole block is routed again afterwards,
+# and new routes move each path's slack by a few picoseconds either way.
 est::set_parasitics_src global_routing
-repair_timing -setup -skip_buffering -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -skip_buffering -skip_buffer_removal
 est::set_parasitics_src placement
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 
@@ -161,7 +163,7 @@ if {[dict size $changed]} {
   # Route the whole block again from its global route, with every signal wire removed. Routing
   # only the changed nets keeps every other wire, and the router can neither move a kept wire
   # nor reach a pin behind one. In the clean-checkout run at commit 83f3f91 it stopped twice on
-  # DRT-1231 at a kept net beside a change, and then five times on the same 103 violations
+  # DRT-1231 at a kept net beside a change, and then three times on the same 103 violations
   # against kept wires in the crowded north-west corner.
   set cleared 0
   foreach net [$block getNets] {
