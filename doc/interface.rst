@@ -398,7 +398,8 @@ Bits not listed are 0.
 Pyramid stream
 --------------
 
-Each octave row leaves as beats of four samples, and the row's last beat carries ``pyr_tlast`` and a ``pyr_tkeep`` of ``0001``, ``0011``, ``0111`` or ``1111``.
+Each octave row leaves as beats of four samples, and the row's last beat carries ``pyr_tlast``.
+Every beat has a ``pyr_tkeep`` of ``1111``, except the last beat of an octave 3 chroma row when W is an odd multiple of 32, which holds two samples and has ``0011``.
 A beat never holds samples of two rows.
 Rows of one octave leave in the order in which the octave produces them, and beats of different octaves interleave in an order that is not specified.
 
@@ -433,7 +434,7 @@ Rendition streams
 
 An enabled trim engine sends its rows of every plane in the order in which they complete.
 An engine whose ``CTRL`` bit 0 is clear sends nothing, and its ``renN_tvalid`` stays low.
-The cycle of every sample is fixed by the rendition schedule in the specification.
+The cycle of every sample is fixed by the rendition schedule (see the specification, section Rendition timing).
 In each cycle a rendition port carries zero, one or two samples of one row, in column order, one sample always in lane 0.
 ``renN_tuser`` bit 2 marks the plane's first output row and bit 3 its last, and ``renN_tlast`` marks the beat that carries the row's last sample.
 
@@ -441,7 +442,7 @@ Reset
 -----
 
 ``core_rst_n`` is sampled on every rising edge, and it must be held low for at least four cycles.
-Let edge 0 be an edge that samples it low.
+Let edge 0 be an edge that samples it low, and edge R the first edge after it that samples it high.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +451,7 @@ Let edge 0 be an edge that samples it low.
      - What happens
    * - cycle after edge 0
      - ``in_tready`` and ``ref_tready`` are low
-   * - edge 3 and later, while sampled low
+   * - edges 3 to R + 2
      - all control state is cleared: counters, queues, valid flags, the window store's occupancy and the registers with a reset value; the egress ``tvalid`` outputs are low from the cycle after edge 3
    * - edge R, the first to sample it high
      - the reset begins to release

@@ -3,7 +3,7 @@ Pyramid scaler specification
 
 The pyramid scaler takes one video stream of stripes from the cluster's stream switch and returns, at the same pace, a three-octave pyramid, two freely scaled renditions and a stream of lookahead statistics.
 The statistics are the variance of 8x8 luma blocks at half scale and a motion search over 16x16 luma blocks at quarter scale.
-The block is a flat ASAP7 hard macro with one clock, ``core_clk``, at 943 ps (1.06 GHz), ten 1R1W SRAM macros and about 50,000 placed cells.
+The block is a flat ASAP7 hard macro with one clock, ``core_clk``, at 943 ps (1.06 GHz), ten 1R1W SRAM macros and about 55,000 placed cells.
 Four copies serve one video transcoder, one for each encoder cluster.
 Ports, registers and stream formats are in the interface specification, which this document does not repeat.
 
@@ -50,6 +50,8 @@ Data flow
      - the SRAM macro and the ICG cell
      -
 
+The memories add up to the ten macros, four in the octave stages, four in the trim engines and two in the motion search.
+
 Ingress beats go to octave 1.
 Octave 1 feeds octave 2, the variance unit (luma only), the pyramid egress and both trim engines.
 Octave 2 feeds octave 3, the pyramid egress and both trim engines.
@@ -76,7 +78,10 @@ Octave 1 takes the ingress planes, octave 2 takes octave 1's output and octave 3
 The vertical filter keeps two running sums for each column instead of raw rows.
 After input row 2k the column holds P = g[2k-2] + 4 g[2k-1] + 6 g[2k] (14 bits) and Q = g[2k] (later g[2k] + 4 g[2k+1], 13 bits).
 Row 2k + 2 completes P into output row k and starts the next P from Q.
-Together P and Q take 27 bits, so one 64-bit word holds two columns.
+P is at most 11 x 1023 and Q at most 5 x 1023, so together they take 27 bits, and one 64-bit word holds two columns.
+A stage keeps the sums of all three planes at once, because the ingress interleaves luma and chroma rows.
+Octave 1 has W/2 luma columns and W/4 in each chroma plane, at most 480 in all, so it needs 240 words, which two 128x64 macros hold.
+Octave 2 needs half that, 120 words in one 128x64 macro, and octave 3 needs 60 words in one 64x64 macro.
 
 The top edge needs no extra rows, because rows -2 and -1 equal row 0, and the stage folds them into the first row's weights.
 At the bottom, rows h and h + 1 equal row h - 1, so the last output row is completed during the last input row.
@@ -105,6 +110,7 @@ and the vertical pass filters the horizontal results,
 
 A source index outside the plane is replaced by the nearest edge index, the shift is arithmetic (rounding half up), and clip limits the result to 0 to 1023.
 The horizontal result is what the engine's line store keeps, three rows for each output column, two columns to a 64-bit word.
+The most columns come at ratio 1 from octave 1 with W = 480, 240 luma and 120 in each chroma plane, and all three planes are kept at once, so the store needs 240 words, 120 in each of its two 128x64 macros.
 
 Rendition timing
 ~~~~~~~~~~~~~~~~
@@ -121,8 +127,9 @@ The reference beat is found through the source sample that holds the output's la
    Octave 1 sample s needs ingress column 2s + 2, which beat floor((2s + 2) / 4) carries, and octave 2 sample s needs octave 1 sample 2s + 2.
 
 A column s at or beyond ws is a replica of the last column.
-Its beat lies beyond the row's last beat, and such a virtual beat is counted in cycles: beat b of a row of B beats falls b - B + 1 cycles after the cycle of beat B - 1, whether or not the next row has started.
-So at the end of a row, a tail of up to three outputs (four from octave 2) leaves in the cycles just after the row's last beat.
+Its beat lies beyond the row's last beat, and so does the beat of the last real column, s = ws - 1 (beat B from either source).
+Such a virtual beat is counted in cycles: beat b of a row of B beats falls b - B + 1 cycles after the cycle of beat B - 1, whether or not the next row has started.
+So at the end of a row, a tail of up to four outputs, those with n from ws - 4 to ws - 1, leaves in the cycles just after the row's last beat.
 From octave 1 the tail needs beats B and B + 1, and the next row's first output needs its beat 2, so the two never share a cycle.
 From octave 2 the tail needs beats B to B + 3 and the next row's first output needs its beat 4.
 
@@ -130,7 +137,7 @@ A row q at or beyond hs is a replica of the last source row, and is emitted duri
 After the last beat of a stripe, six virtual rows follow back to back, luma 0, luma 1, Cb 0, Cb 1, Cr 0 and Cr 1, with W/4 beats for a luma row and W/8 for a chroma row, one beat each cycle from the cycle after the stripe's last beat.
 Source row hs + v of a plane is emitted during that plane's virtual row v, with its samples at the beats that a real row would give them.
 At most two output rows of a plane need virtual rows, because the last taps reach m + 2 and m is at most hs - 1.
-The ingress holds ``in_tready`` low during the W cycles of the virtual rows, so every rendition row has the same latency.
+The ingress holds ``in_tready`` low during the W cycles (2 x W/4 + 4 x W/8) of the virtual rows, so every rendition row has the same latency.
 
 The schedule gives each source sample's events at most two outputs a cycle, since the step is at least one source sample.
 Output rows of different planes or rows never share a cycle, because a source row completes at most one output row, and tails end before the next row's first output.
@@ -139,9 +146,9 @@ Variance
 --------
 
 The variance unit takes octave 1 luma, which is W/2 by H/2, in 8x8 blocks.
-For each block it sends the sum of its 64 samples (16 bits) and the sum of their squares (26 bits), exactly.
+For each block it sends the sum of its 64 samples (16 bits) and the sum of their squares (26 bits), exactly, because 64 x 1023 is below 2^16 and 64 x 1023^2 below 2^26.
 A block row's records leave in block column order once its eighth row has been filtered.
-The unit keeps one accumulator pair for each of the at most 30 block columns.
+The unit keeps one accumulator pair for each block column, W/16 of them, so at most 30.
 
 Motion search
 -------------
@@ -164,6 +171,7 @@ Window store
 
 The window store is two 128x64 macros.
 It holds a ring of 24 rows by 48 columns of reference samples (six 8-column groups a row, 144 words) and two current blocks of 16 rows (32 words each), 208 of the 256 words.
+The 24 rows are a block's 16 rows and the four rows above and below it that dy reaches.
 Even column groups and the first half of each current row are in one macro, odd groups and the second half in the other, so each macro serves one read a cycle.
 A full block's window is four groups of the ring, the next block adds two, and a half block one.
 
@@ -181,13 +189,15 @@ Rates
 A 2160-row stripe of 480 samples has 480 x 2160 x 1.5 / 4 = 388,800 beats, and its quarter-scale luma holds 7.5 x 33.75 = 253.1 blocks of 16x16.
 The search must therefore finish a block every 1,536 cycles to keep pace, which is the specification's search budget.
 The next block's data loads through the write ports during the search, so only the first block of a band waits, for about 65 cycles, until the last rows of the previous window have been read.
+Even that block, at about 1,296 + 65 = 1,361 cycles, stays about 175 cycles within the budget.
 At the narrowest widths a half block keeps the search within the band: a 96-wide stripe needs 1,296 + 720 = 2,016 cycles for a band that takes 2,304 ingress cycles.
 
 Pyramid and statistics egress
 -----------------------------
 
-In the busiest ingress row all three octaves emit, at 0.5, 0.25 and 0.125 beats a cycle, 0.875 in all.
-Each octave has a short queue of beats and a fixed-priority arbiter serves octave 1 first.
+In the busiest ingress row all three octaves emit, at 0.5, 0.25 and 0.125 beats a cycle, 0.875 in all against the port's one beat a cycle.
+Each octave has a queue of one beat, and a fixed-priority arbiter serves octave 1 first.
+Octave 1 completes a beat at most every two cycles and octaves 2 and 3 at most every four, so octave 1 is sent in the cycle after its beat completes, octave 2 within two cycles and octave 3 within four, each before its octave's next beat completes.
 Every row ends on its own beat, because an octave 3 chroma row of a width that is an odd multiple of 32 is not a whole number of beats.
 
 The statistics egress sees at most one variance record every 4 cycles and one motion record every 720 cycles, so a two-entry queue for each suffices.
@@ -227,7 +237,7 @@ SRAM reads are issued one cycle ahead of their data from the column counters, so
 Both sources have the same latency, so the switch's framing does not change with the source.
 The octave 1 output reaches the trim engines through registers beside octave 2's two stages.
 The coefficients for the next output are selected one cycle ahead from the position counters.
-Of the 19 cycles allowed, ten are left for the multipliers if placed timing needs them.
+L may be at most 19 cycles, so ten cycles are left for extra multiplier stages if placed timing needs them.
 
 Reset, clocking and test
 ------------------------
@@ -242,9 +252,39 @@ The wrapper ORs the local reset into the enable, because a gated register would 
 
 Scan is full.
 Every flip-flop is replaced by a scan flip-flop after the floorplan, and eight chains from ``scan_in`` to ``scan_out`` are stitched by location after global placement and reordered by clock leaf once the clock tree is built.
-The kit's scan flip-flop has only an inverted output, so each chain inverts at every stage, which the flush test allows for.
+The kit's scan flip-flop has only an inverted output, so each chain inverts at every stage, which the flush test (``make scan-flush``) allows for.
 
 The block is one flat level, so there is no hierarchy to time flat and no share of the IR-drop limit to hand to a lower level.
+
+Size
+----
+
+The plan estimated about 50,000 placed cells, with ``TRIM_PHASES`` chosen from 8 to 24 to come nearest that figure.
+Eight phases is the smallest accepted value and gives the fewest cells (run trial8, runs/trial_synthesis.rst).
+Every setting lands above the estimate, because the trim multipliers, the motion search and the configuration registers came out larger than planned, so the estimate was low, and the planned size is now the count at eight phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point in the flow
+     - Cells
+     - Run
+   * - After synthesis
+     - 55,562 (and the ten SRAMs)
+     - full4
+   * - Placed, before the clock tree
+     - 54,660
+     - full4
+   * - Final, without taps and fill (sign-off's count)
+     - 58,396
+     - full4
+
+Placement takes out the buffers that synthesis strings on wide nets and builds its own trees, so the placed count is below the synthesized one.
+The clock tree, the scan reorder's repair and hold repair then add about 3,700 cells.
+The 4,161 tap cells and the fill are not counted.
+
+The sign-off ceiling of 100,000 cells is not the size target.
+It is set at twice the original estimate of 50,000 cells, because synthesis settings alone move a count by half, and it only catches a netlist that has grown out of all proportion.
 
 Power
 -----
@@ -274,4 +314,4 @@ A pad joins every strap of its rail that lies wholly under it, along the 16 um t
 Sign-off feeds each rail at points 2 um apart along those strap sections (``make feed-points`` writes them into the sign-off configuration from the grid).
 The static drop must stay within 3% of 0.7 V on each rail at the workload's power.
 Up to run route8 the feed points were single points on the strap nearest to x = 25, 75, 125 and 175 um, with both rails at the same places, which no bump map can give.
-Sign-off adds 2 mW to each SRAM's own Liberty power, which charges 1.345 pJ for every clock edge on each of its two clock pins (about 5.7 mW at 1.06 GHz), so the grid over the macro row is sized for about 8 mW a macro, 80 mW in the south strip.
+Sign-off adds 2 mW to each SRAM's own Liberty power, which charges 1.345 pJ for every rising and every falling edge on each of its two clock pins (4 x 1.345 pJ x 1.06 GHz, about 5.7 mW), so the grid over the macro row is sized for about 8 mW a macro, 80 mW in the south strip.

@@ -145,3 +145,12 @@ runs/signoff.csv holds sign-off's reference figures of run full2, written by ``m
      - none after 48 extra iterations
      -
      - 62,430 cells, 60.5%
+   * - full3 (runs/full3_eco_route.rst)
+     - 1fba280 to c465698, clean checkout
+     - eco, before repair (stopped in the eco route)
+     - -6.1
+     - -0.011
+     - -8.7 SS, +0.8 FF
+     - none
+     - 0 (router)
+     - 62,469 cells, 60.5%
