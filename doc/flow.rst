@@ -323,7 +323,11 @@ the antenna check finds nothing and no diodes are added.
 
 The eco stage (``flow/scripts/eco.tcl``) extracts the routed design and reads the parasitics into
 each corner on its own, then reads the constraints again, because the port delays follow the
-extracted clock arrivals. It repairs what the extracted wires show. Slew repair builds its
+extracted clock arrivals. It repairs what the extracted wires show. A clock leaf whose sinks see
+an edge slower than 65 ps at SS gets a BUFx12f driver first, because sign-off holds register
+clock pins to 60 ps at TT and these wire-bound edges read about 1.2 times slower at SS. In run
+full4 one leaf reached 64.3 ps at TT, since it gathered the engine source clones with
+configuration registers 66 um away. Slew repair builds its
 buffer trees on Steiner estimates. Setup repair only sizes, swaps pins and clones, and it is
 timed on the global route's estimate, which reads slower than the routed wires. It works to a
 setup margin of 10 ps on top of that, because the whole block is routed again afterwards and new

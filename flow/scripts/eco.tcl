@@ -90,6 +90,33 @@ foreach net [$block getNets] {
 # either, because merging two routed nets stops the incremental global route (GRT-0703).
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
+
+# Give a clock leaf whose registers see slow edges a stronger driver. Sign-off holds register
+# clock pins to 60 ps at TT, and these wire-bound edges read about 1.2 times slower at SS, so the
+# leaf is upsized from 65 ps at SS. In run full4 one leaf gathered registers 66 um apart (the
+# engine source clones among the configuration registers) and reached 64.3 ps at TT.
+set leaf_master BUFx12f_ASAP7_75t_L
+foreach net [$block getNets] {
+  if {![string match clknet_leaf* [$net getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst <= 65.0} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  puts [format "eco: clock leaf %s reaches %.1f ps at SS, driver %s from %s to %s" [$net getName] $worst \
+    [$driver getName] [[$driver getMaster] getName] $leaf_master]
+  replace_cell [$driver getName] $leaf_master
+}
+
 est::set_parasitics_src placement
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT)
 # Setup is repaired to a margin of 10 ps, because the whole block is routed again afterwards,
