@@ -7,9 +7,9 @@ the block use M1 to M7, so a top-level route may pass over it only on layers abo
 has one clock, ``core_clk``, at 943 ps, and a synchronous active-low reset, ``core_rst_n``. Ports,
 stream formats and registers are given in the interface specification.
 
-The abstract and timing views committed in ``views/`` are those of run full2. The flow has
-changed since then (clock feed buffer, clock tree clustering and scan reorder), so every figure
-below that names run full2 describes that layout and not the one that the flow builds now.
+The abstract and timing views committed in ``views/`` are those of run full4, the signed-off
+build of release 1.0 (runs/full4_release.rst), whose build folder was ``build/pyramid_scaler``.
+Every figure below names the run that it comes from.
 
 Pins
 ----
@@ -78,14 +78,14 @@ differs, change the pad settings, run ``make feed-points`` and then
 ``signoff run signoff/pyramid_scaler.toml --only ir``, because the drop below holds only for
 these pads.
 
-.. table:: Static drop and power of run full2 (estimates on the abstract SRAMs)
+.. table:: Static drop and power of run full4 (estimates on the abstract SRAMs)
 
    =======================  ===========================  ==================
-   Figure                   Run full2                    Limit
+   Figure                   Run full4                    Limit
    =======================  ===========================  ==================
-   Static drop, VDD         1.69% (11.8 mV)              3% of 0.7 V
-   Static drop, VSS         1.52%                        3% of 0.7 V
-   Power on the workload    104.0 mW                     recorded
+   Static drop, VDD         1.68% (11.8 mV)              3% of 0.7 V
+   Static drop, VSS         1.51% (10.6 mV)              3% of 0.7 V
+   Power on the workload    99.6 mW at TT                recorded
    =======================  ===========================  ==================
 
 The ten SRAMs stand in a strip along the south edge and draw about three quarters of the
@@ -110,19 +110,21 @@ insertion delay, the skew and each port register's distance from the mean at SS 
 when the tree misses a target. The minimum and maximum insertion delay from the pin are also arcs
 of the timing views (see `Timing views`_).
 
-.. table:: Clock tree targets and the tree of run full2
+.. table:: Clock tree targets and the tree of run full4
 
    ==================================  ============  =================  =================
-   Figure                              Target (SS)   Run full2, SS      Run full2, FF
+   Figure                              Target (SS)   Run full4, SS      Run full4, FF
    ==================================  ============  =================  =================
-   Mean insertion delay                420 ps        442.2 ps           250.1 ps
-   Skew                                60 ps         70.9 ps            46.4 ps
-   Port registers from the mean        47.15 ps      32.1 ps            not recorded
+   Mean insertion delay                420 ps        404.1 ps           237.9 ps
+   Skew                                60 ps         71.4 ps (missed)   44.4 ps
+   Port registers from the mean        47.15 ps      31.3 ps            15.7 ps
    ==================================  ============  =================  =================
 
-Run full2 had no feed buffer. Its pin drove the route to the centre into a BUFx24 root, which is
-why its timing views give ``core_clk`` an input capacitance of 20.2 fF. A view written from the
-current flow gives the BUFx12 input instead.
+The skew misses the tree's own target, which signoff/pending lists. The port registers, which
+set your clock balance, are inside their window at every corner. Two clock leaves of the
+configuration registers have a BUFx12f driver from the eco stage and arrive about 9 ps before
+the rest (runs/full4_release.rst). The timing views give ``core_clk`` the BUFx12's input
+capacitance (1.42 fF at SS).
 
 Reset
 -----
@@ -170,8 +172,8 @@ The chains are cut as eight vertical slices of equal flop count, chain 0 in the 
 is stitched as a snake of 5.4 um bands. After the clock tree is built, the flops inside each
 chain are reordered by the clock leaf that drives them, which cuts the hold repair on shift
 paths. The reorder keeps each chain's flops, its first and last flop and its length, so the scan
-ports keep their nets. The chains differ in length by at most one flop. In run full2 each held
-1,102 flops. Scan stitching writes the chains of the current layout with their lengths and end
+ports keep their nets. The chains differ in length by at most one flop. In run full4 each held
+1,103 flops. Scan stitching writes the chains of the current layout with their lengths and end
 flops into ``reports/scan_chains.txt`` of the build folder.
 
 Every flop inverts, so a pattern comes back at ``scan_out[i]`` after exactly the chain's length
@@ -190,7 +192,7 @@ fails on a cut chain.
 
 A capture cycle is a functional cycle, timed in ``func`` at 943 ps. Each mode holds ``scan_en`` at a
 constant, so a change of ``scan_en`` is not timed in either mode. Switch it only while
-``core_clk`` is stopped. In run full2 shift met setup by 4.05 ns and hold by 5.9 ps.
+``core_clk`` is stopped. In run full4 shift met setup by 4.06 ns and hold by 7.2 ps.
 
 Hand-off views
 --------------
@@ -206,8 +208,8 @@ default) and checked by one command, which runs the flow first if the final stag
 The views are rewritten when the content of one of their inputs changes. These are the final
 stage's files, ``func.sdc``, ``shift.sdc``, ``flow.sdc``, ``flow/scripts/views.tcl`` and the
 settings ``ASAP7_USE_VT`` and ``VIEW_RUN``. The two register reports are written again on every
-run. Each
-OpenROAD session runs on 4 threads, and the whole target takes about 14 minutes.
+run. Each OpenROAD session runs on ``THREADS`` threads, and in run full4 the whole target took
+about four minutes with ``make -j3 views THREADS=4``.
 
 .. table:: Hand-off views
 
@@ -277,20 +279,20 @@ Times are in ps and capacitances in fF.
 VDD and VSS appear in the views as plain pins, because ``write_timing_model`` writes no
 ``pg_pin`` groups.
 
-The figures below are from the views of run full2, at the smallest load in the tables and the
+The figures below are from the views of run full4, at the smallest load in the tables and the
 larger of rise and fall. ``make views`` writes the same figures for the layout in hand to
 ``reports/views/figures.rpt`` of the build folder, for the slowest clock-to-output arc at SS, the
 fastest at FF and the largest setup arc.
 
-.. table:: Timing views of run full2 (ps)
+.. table:: Timing views of run full4 (ps)
 
    ======  =============  =============  ====================  ===================  ==============
-   Corner  Insertion min  Insertion max  ``stat_tdata[51]``    ``ren0_tdata[3]``    ``ref_tvalid``
+   Corner  Insertion min  Insertion max  ``scan_out[1]``       ``ren0_tuser[3]``    ``core_rst_n``
                                          clock-to-output       clock-to-output      setup
    ======  =============  =============  ====================  ===================  ==============
-   SS      353.0          472.3          572.6                 456.3                43.3
-   TT      256.8          339.5          440.9                 334.8                39.9
-   FF      202.3          267.5          364.5                 264.5                39.4
+   SS      385.4          489.6          608.0                 492.0                19.9
+   TT      277.7          348.4          457.1                 356.9                22.1
+   FF      216.8          271.6          372.0                 278.9                31.6
    ======  =============  =============  ====================  ===================  ==============
 
 Constraints
@@ -358,9 +360,9 @@ same layout gives each committed file back byte for byte. The run on that line i
 folder's name (``RUN``, ``pyramid_scaler`` by default). Set ``VIEW_RUN`` only when the build
 folder holds a copy of another run's final stage.
 
-The files in ``views/`` now are those of run full2. They will be replaced by the files of the
-signed-off run. To renew them, run ``make views`` on that run and copy the four files from
-``build/pyramid_scaler/views`` into ``views/``.
+The files in ``views/`` are those of run full4. To renew them after a change to the layout, run
+``make views`` on the new build and copy the four files from ``build/pyramid_scaler/views`` into
+``views/``.
 
 Sign-off's ``rebuilt`` check compares each committed file with the one just built in
 ``build/pyramid_scaler/views``, as the ``[[rebuilt]]`` entries of
@@ -370,7 +372,7 @@ first line counts as well. The Liberty files are read as Liberty, and every figu
 within 1%, or within 0.5 ps for a timing value. Comments and the date are not compared.
 ``make signoff`` builds the views before it runs the sign-off command, so a change to the layout
 that moves the abstract or a figure beyond these bounds fails the check until you commit the new
-files. A build of the current flow fails it against the files of run full2 for this reason.
+files.
 
 Abstract SRAMs
 --------------

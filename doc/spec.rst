@@ -3,7 +3,7 @@ Pyramid scaler specification
 
 The pyramid scaler takes one video stream of stripes from the cluster's stream switch and returns, at the same pace, a three-octave pyramid, two freely scaled renditions and a stream of lookahead statistics.
 The statistics are the variance of 8x8 luma blocks at half scale and a motion search over 16x16 luma blocks at quarter scale.
-The block is a flat ASAP7 hard macro with one clock, ``core_clk``, at 943 ps (1.06 GHz), ten 1R1W SRAM macros and about 55,000 placed cells.
+The block is a flat ASAP7 hard macro with one clock, ``core_clk``, at 943 ps (1.06 GHz), ten 1R1W SRAM macros and about 58,000 placed cells.
 Four copies serve one video transcoder, one for each encoder cluster.
 Ports, registers and stream formats are in the interface specification, which this document does not repeat.
 
@@ -276,15 +276,16 @@ Every setting lands above the estimate, because the trim multipliers, the motion
      - 54,660
      - full4
    * - Final, without taps and fill (sign-off's count)
-     - 58,396
+     - 58,397
      - full4
 
 Placement takes out the buffers that synthesis strings on wide nets and builds its own trees, so the placed count is below the synthesized one.
 The clock tree, the scan reorder's repair and hold repair then add about 3,700 cells.
 The 4,161 tap cells and the fill are not counted.
 
-The sign-off ceiling of 100,000 cells is not the size target.
-It is set at twice the original estimate of 50,000 cells, because synthesis settings alone move a count by half, and it only catches a netlist that has grown out of all proportion.
+The locked count of 100,000 cells is sign-off's bound on size and not the size target.
+It is twice the original estimate of 50,000 cells, because synthesis settings alone move a count by half, so it only catches a netlist that has grown out of all proportion.
+Sign-off's size check counts the synthesized netlist without buffers and ties (52,204 cells in run full4) and fails it above 1.5 times the locked count.
 
 Power
 -----

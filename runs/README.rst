@@ -5,7 +5,7 @@ Each run that decided something has a short record in this folder.
 The table gives the stage each run reached and its figures at that stage.
 Timing is at the slow corner (SS) with the ``func`` constraints, 5% OCV derates and 30 ps of setup uncertainty, unless the record says otherwise.
 Figures that rest on the abstract SRAM models are estimates.
-runs/signoff.csv holds sign-off's reference figures of run full2, written by ``make signoff SIGNOFF_ARGS=--record``, against which sign-off's ``record`` check holds later runs.
+runs/signoff.csv holds sign-off's reference figures of run full4, the release build, written by ``make signoff SIGNOFF_ARGS=--record``, against which sign-off's ``record`` check holds later runs.
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +154,21 @@ runs/signoff.csv holds sign-off's reference figures of run full2, written by ``m
      - none
      - 0 (router)
      - 62,469 cells, 60.5%
+   * - full4 (runs/full4_release.rst)
+     - c465698 to 637660e, clean checkout
+     - eco and sign-off (SIGNOFF FAIL on one clock pin)
+     - +1.9
+     - 0
+     - +10.3 SS, +6.8 FF
+     - none
+     - 0 (router and the kit's DRC deck)
+     - 58,396 cells, 60.6%
+   * - full4, eco again (runs/full4_release.rst)
+     - 10190f8 (views of 5052dc2)
+     - eco and sign-off (SIGNOFF PASS)
+     - +2.1
+     - 0
+     - +8.8 SS, +7.2 FF
+     - none
+     - 0 (router and the kit's DRC deck)
+     - 58,397 cells, 60.6%

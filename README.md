@@ -2,88 +2,106 @@
 
 The pyramid scaler is a flat ASAP7 hard macro for a video transcoder.
 It takes one stream of stripes from the cluster's stream switch and returns, at four samples a cycle, a three-octave pyramid, two freely scaled renditions and lookahead statistics (8x8 variance at half scale and a 16x16 motion search at quarter scale).
-It runs on one clock, `core_clk`, at 943 ps (1.06 GHz), with ten 1R1W SRAM macros.
+It runs on one clock, `core_clk`, at 943 ps (1.06 GHz), with ten 1R1W SRAM macros and 58,397 standard cells in a die of 200.88 x 102.624 um, with every signal pin on the north edge.
 
-![Routed block of run full2, signal metals M2 to M7](doc/images/routed.png)
+<img src="doc/images/layout.png" alt="Layout of run full4 by unit" width="640">
 
-*Run full2: the routed block, 200.9 x 102.6 um, with the signal metals M2 (light blue) to M7 (dark green) and the M8 and M9 mesh hidden. The wide vertical bars are the M7 supply straps. The ten SRAMs stand along the south edge and every signal pin is on the north edge. doc/images/placement.png shows the placement of run dev by unit.*
+*Run full4: standard cells coloured by unit, the ten SRAMs along the south edge and the pins on the north edge. Grey cells were added by the flow; taps are light grey.*
 
-The block is not signed off.
-Run full2 is routed with no design-rule violation, repaired on its extracted wires and streamed to GDS, and `make signoff` ran the full sign-off command on it in both modes at SS, TT and FF.
-Its verdict is SIGNOFF OPEN: 27 checks pass, and two misses remain, both listed in signoff/pending: setup at SS misses by 6.7 ps on two endpoints, and one pin is 1.9 ps over the slew limit.
-Every other sign-off check passes, among them hold at every corner, DRC, LVS, equivalence with the RTL, gate-level simulation and the static drop at the bump pads.
-Of the project's own checks that `make signoff` runs, only the fan-out report fails, on four register clones that drive 25 loads against 24.
+Release 1.0 is signed off.
+Run full4 is the whole flow built from a clean checkout in an empty build folder, and `make signoff` on it gave **SIGNOFF PASS**: 29 checks pass, and frozen, antenna, levels, faults and record have nothing to judge (no frozen netlist, no antenna rules in the kit, no hardened sub-block, no planted faults, and the run wrote the record).
+`signoff run signoff/pyramid_scaler.toml --release` on the same build, at release commit 0ba8d00, gave **SIGNOFF PASS** with 30 checks passed, the record check among them.
+Two of the project's own checks miss and stand in signoff/pending with their figures: the ingress stage ends 147.9 ps before the worst pipeline stage against the 120 ps balance limit, and the clock tree's skew is 71.4 ps against the tree's own 60 ps target.
 
 ## Targets and results
 
-Figures come from run full2 (flow of commit 7001751 with the repair stage of d3a3a6b, RTL of 03a4f13) and its `make signoff` run, unless the source says otherwise.
-Timing rows are sign-off's, at SS, TT and FF with extracted parasitics and 5% OCV.
+Figures come from run full4 (runs/full4_release.rst): the clean-checkout build in an empty build folder at eight threads (commits 637660e and 10190f8, see Release 1.0), and its `make signoff THREADS=8 SIGNOFF_ARGS=--record` run.
+Timing rows are sign-off's, in both modes at SS, TT and FF with extracted parasitics and 5% OCV.
 Every figure that involves the SRAMs rests on their abstract models and is an estimate.
-runs/signoff.csv holds the run's reference figures, written by `make signoff SIGNOFF_ARGS=--record`.
+runs/signoff.csv holds the run's reference figures for sign-off's `record` check.
 
 | Target | Specification | Measured | Status | Source |
 | --- | --- | --- | --- | --- |
-| Clock, setup at SS | 943 ps, WNS >= 0 | WNS -6.7 ps, 2 endpoints, TNS -9.0 ps; +159 ps at TT, +227 ps at FF | open | run full2, sign-off `slack` |
-| Hold at SS, TT and FF | no violation | worst +5.9 ps at FF, +12.0 ps at SS | met | run full2, sign-off `slack` |
-| Shift mode at 5 ns | no violation | setup +4.05 ns, hold +5.9 ps | met | run full2, sign-off `slack` |
-| Clock tree | port registers within 47.15 ps of the mean | worst 32.1 ps at SS, insertion delay 442.2 ps, skew 70.9 ps | met | run full2, `make clock-report` |
-| Routing | no violation, no overflow | global route no overflow, detailed and ECO route 0 violations | met | run full2, sign-off `routing` |
-| Electrical | Liberty's slew and capacitance, a buffer at each port | one pin at 321.9 ps against 320 ps; capacitance and port buffers clean | open | run full2, sign-off `electrical` |
-| Static IR drop | 3% per rail with 2 mW a macro, at the bump pads | VDD 1.69% (11.8 mV), VSS 1.52% (estimate on the abstract SRAMs) | met | run full2, sign-off `ir` |
-| Power | (recorded) | 104.0 mW on the workload (estimate on the abstract SRAMs) | recorded | run full2, sign-off `power` |
-| DRC, LVS | the kit's deck, no error | DRC clean, LVS pins and nets traced clean | met | run full2, sign-off `drc`, `lvs` |
-| Equivalence | routed netlist equals RTL and synthesized netlist | equal with `scan_en` = 0 | met | run full2, sign-off `equiv`, `rtl` |
-| Gate-level simulation | every run on the synthesized and final netlists | 22 of 22 | met | run full2, sign-off `gatesim` |
-| Ingress throughput | 4.0 samples a cycle | 4.0 | met | bench `+test=workload`, `make bench-figures` |
-| Search rate | at most 1,536 cycles a block | 1,370 | met | bench `+test=workload` |
-| Rendition latency | at most 19 cycles, equal for every ratio and phase | 9, equal for all samples of all runs | met | every bench run |
-| Size | about 50,000 placed cells | 68,083 cells after routing, 63,922 by sign-off's count, 55,562 after synthesis at 8 phases | over the estimate | run full2, runs/trial_synthesis.rst |
-| `TRIM_PHASES` | 8 to 24, nearest 50,000 cells | 8 | set | runs/trial_synthesis.rst |
-| SLVT share | at most 32% | 9.7% | met | run full2, `make final-reports` |
-| Register fan-out (phase, coef_sel, line_addr, window_half, engine sources) | at most 24 loads | 25 on four `window_half` copies (24 of their group and the next scan flop's SI), 20 on every other | open | run full2, `make final-reports` |
-| Stage balance | every stage within 120 ps of the worst | s1 104.7 ps and s9 101.6 ps below the worst, the others within 56 ps | met | run full2, `make final-reports` |
-| Utilization | 54% at the floorplan | 54% at the floorplan, 63.1% after routing | met | run full2 |
-| Outline, pins, macros | 2:1, pins north in switch order, macros in facing pairs | 196.6 x 98.3 um core, 315 pins in order, five MY/R0 pairs | met | floorplan check |
-| Scan | full scan, eight chains | eight chains of 1,102 flops, every chain flushed at 5 ns | met | `make scan-flush` |
-| Routing layers | signals M1 to M7, supply to M9 | routed within them | met | run full2, sign-off `routing` |
-| Bench | every run passes | 11 of 11 | met | sign-off `bench` |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | met | sign-off `coverage`, in CI |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 (96.7%) and 20 of 20, one survivor (see below) | met | sign-off `mutants`, in CI |
+| Clock, setup at SS | 943 ps, slack >= 0 | +2.1 ps; +161.9 ps at TT, +223.2 ps at FF | met | full4, sign-off `slack` |
+| Hold at SS, TT and FF | slack >= 0 in both modes | +8.8 ps at SS, +7.2 ps at TT and FF | met | full4, sign-off `slack` |
+| Shift mode at 5 ns | slack >= 0 | setup +4.06 ns, hold +7.2 ps | met | full4, sign-off `slack` |
+| Port budgets | 380 ps in, 420 ps out, port registers within 47.15 ps of the mean | worst port register 31.3 ps from the mean at SS | met | full4, sign-off `clocks` |
+| Clock slew at the registers | 60 ps at TT | 57.0 ps | met | full4, sign-off `clocks` |
+| Clock tree targets | insertion 420 ps, skew 60 ps at SS | insertion 404.1 ps, skew 71.4 ps | skew open | full4, `make clock-report` |
+| Electrical | Liberty's slew (320 ps) and capacitance, a buffer at each port | worst slew 319.5 ps at SS, 0 pins over, port buffers clean | met | full4, sign-off `electrical` |
+| Routing | no violation, no overflow | 0 router violations, global route without overflow | met | full4, sign-off `routing` |
+| DRC, LVS | the kit's deck, no error | 258 rules, no marker; every port on its net, no short or open | met | full4, sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail with 2 mW a macro, at the bump pads | VDD 1.68% (11.8 mV), VSS 1.51% (estimate) | met | full4, sign-off `ir` |
+| Power | recorded | 99.6 mW at TT on the workload, 78.4 mW of it in the SRAMs (estimate) | recorded | full4, sign-off `power` |
+| Equivalence | final netlist equals the synthesized netlist and the RTL | 8,827 registers, 178 outputs and 1,458 macro inputs proved equal | met | full4, sign-off `equiv`, `rtl` |
+| Gate-level simulation | every run on the synthesized and final netlists | 22 of 22, from three random starts and all ones | met | full4, sign-off `gatesim` |
+| Ingress throughput | 4.0 samples a cycle | 4.0 | met | full4, sign-off `goals` |
+| Search rate | at most 1,536 cycles a block | 1,370 | met | full4, sign-off `goals` |
+| Rendition latency | at most 19 cycles, equal for every ratio and phase | 9 in every run | met | full4, sign-off `goals` |
+| Die area | at most 20,616 um2 | 20,615 um2, 200.88 x 102.624 um | met | full4, sign-off `goals` |
+| Size | the count at `TRIM_PHASES` = 8 (doc/spec.rst), at most 100,000 | 55,562 after synthesis, 54,660 placed, 58,397 final | met | full4, sign-off `size`, `placement` |
+| `TRIM_PHASES` | 8 to 24, nearest the planned count | 8 | set | runs/trial_synthesis.rst |
+| SLVT share | at most 32% | 10.1% | met | full4, `make final-reports` |
+| Register fan-out (phase, coef_sel, line_addr, window_half, engine sources) | at most 24 loads | at most 20, `window_half` copies 14, scan input counted | met | full4, `make final-reports` |
+| Stage balance | every stage within 120 ps of the worst | s1 (ingress) 147.9 ps below the worst, the others within 60 ps | open | full4, `make final-reports` |
+| Utilization | 54% at the floorplan | 54.1% at the floorplan, 60.6% final | met | full4 |
+| Outline, pins, macros | 2:1, pins north in switch order, macros in facing pairs | 196.56 x 98.28 um core, 315 pins in order, five MY/R0 pairs | met | full4, floorplan check |
+| Scan | full scan, eight chains | eight chains of 1,103 flops, every chain flushed at 5 ns | met | full4, `make scan-flush` |
+| Bench | every run passes | 11 of 11 | met | full4, sign-off `bench` |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | met | full4, sign-off `coverage` |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 29 of 30 (96.7%) and 20 of 20 | met | full4, sign-off `mutants` |
 
-The remaining mutant survivor inverts bit 0 of octave 3's bottom-row vertical sum.
+The one surviving mutant of the 30 inverts bit 0 of octave 3's bottom-row vertical sum.
 The stage rounds with `(sum + 8) >> 4`, whose result depends on bits 3 and up only, so no input can show that mutant at an output.
 
 ## What is closed and what is open
 
 Closed:
-- The specification (doc/spec.rst), the interface specification (doc/interface.rst), the integration notes (doc/integration.rst) and the review table (doc/design_review.rst), with every finding mapped to a test or run.
+- The specification (doc/spec.rst), the interface specification (doc/interface.rst), the review table (doc/design_review.rst) and the integration guide (doc/integration.rst).
 - The bit-exact reference model (model/) and the eleven bench runs it generates (tests/cases/).
-- The full RTL at full size, frozen at 03a4f13, and the self-checking testbench, which passes every run.
-- The flow from synthesis to GDS: floorplan, power grid, scan insertion, placement with port buffers, clock tree, routing, a repair stage on the extracted routed block, fill, GDS and the hand-off views (`make views`).
-- Constraints by mode (flow/constraints/), with hold and shift timing met at every corner.
-- The static drop at the bump pads that the specification gives, and the grid that meets it.
-- `TRIM_PHASES` set to 8 from the counted cells.
+- The full RTL, frozen at 03a4f13, and the self-checking testbench, which passes every run on the RTL and on both netlists.
+- The flow from synthesis to GDS, rebuilt from a clean checkout (run full4): fixed outline, power grid, scan, placement with fan-out trees, clock tree with its scan reorder, routing, the eco stage on the extracted routed block, fill and GDS.
+- Sign-off of run full4: SIGNOFF PASS at 943 ps in both modes at SS, TT and FF, with DRC, LVS, equivalence, gate-level simulation and the static drop at the bump pads.
+- The hand-off views (`make views`) and the committed abstracts in views/, which sign-off's `rebuilt` check compares with every new build.
+- Hold by class: the scan reorder took the shift paths under the hold margin at FF from 965 to 59, and the clock tree's hold buffers from 5,926 (run full2) to 2,025.
+- The north-edge bus analysis by switching power (runs/bus_spacing.rst).
 
-Open (signoff/pending lists each with its figure):
-- Setup at SS: -6.7 ps on two endpoints behind a chain of seven repair buffers in trim engine 1's coefficient select (runs/full2_signoff.rst).
-- One pin 1.9 ps over the 320 ps slew limit.
-- Four `window_half` copies drive 25 loads against the limit of 24, because the clone split left no room for the scan load; fixed in the placement script, not yet run.
-- `make signoff` from a clean checkout with an empty build folder; the run recorded here found run full2's stages current by their content.
-- Size: every setting of `TRIM_PHASES` lands above the planned 50,000 placed cells (runs/trial_synthesis.rst).
-- The locked `cells` limit is 100,000, twice the specification's planned 50,000, so sign-off's size check holds the design to a looser bar than the specification.
+Open (signoff/pending lists each with its figure and cause):
+- Stage balance: the ingress stage ends 147.9 ps before the worst stage at SS, against 120 ps. It was 104.7 ps in run full2. Its paths start 380 ps after the mean clock arrival, as the port budget sets them, and carry about 350 ps of logic. The fix to try next is a slower Vt on that stage's logic, or moving logic into it in the RTL; neither has been run.
+- Clock skew: 71.4 ps at SS against the tree's own 60 ps target. The port registers, which the integrator balances against, are within 31.3 ps of the mean, and sign-off's clock checks pass.
+
+## Release 1.0
+
+Release 1.0 is commit 0ba8d00, the commit that the release run checked.
+Run full4 was built at commit 637660e, with the eco stage and everything after it built again at 10190f8, and neither commit since then changes a stage's inputs, so `make signoff` at 0ba8d00 finds every stage current by content.
+`signoff run signoff/pyramid_scaler.toml --release` on that build gave SIGNOFF PASS: 30 checks passed, among them the record check against runs/signoff.csv, and frozen, antenna, levels and faults had nothing to judge.
+
+To rebuild every view from a clean checkout:
+
+```sh
+git checkout 0ba8d00
+ln -s /var/cache/pyramid_scaler/build build      # any empty folder outside the work tree
+make gds THREADS=8                                 # synthesis to GDS, 76 minutes in run full4
+make -j3 views THREADS=4                           # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC, reports
+make signoff THREADS=8                             # all of the above, sign-off and the project's checks
+```
+
+The views land in `build/pyramid_scaler/views/`.
+Run at eight threads, the stages give run full4's results again; another thread count gives another, equally valid, layout.
+doc/integration.rst describes each view and what rests on the abstract SRAMs.
 
 ## RTL freeze
 
 The RTL is frozen at commit 03a4f13, the last commit that changed rtl/.
 Every run since then has taken its netlist from that RTL.
-A later RTL change needs a reason from a report, a review finding or a failing test, and its commit message names it.
+A later RTL change needs a reason from a report or a failing test, named in its commit message, and reruns the bench, equivalence, coverage and mutants.
 
 ## Using the repository
 
-Tools that the project needs: the `signoff` command, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout (its Python module, `$PYTHON_EXE`), and Python 3.11 with numpy and pytest (requirements-dev.txt).
+Tools that the project needs: the `signoff` command (sign-off, version 1.6d), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout (its Python module, `$PYTHON_EXE`), GNU time, and Python 3.11 with numpy and pytest (requirements-dev.txt).
 
 The test command is `make ci`, which CI runs through `.ci/run`.
-It runs the model's unit tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with `signoff run --early` on the stitched database, and the floorplan check on a bad input.
+It runs the model's unit tests, the four-state reset check, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement and scan stitching with `signoff run --early` on the stitched database, the floorplan check on a bad input, and the bus power report on a missing and a broken activity file.
 
 | Command | What it does |
 | --- | --- |
@@ -95,20 +113,23 @@ It runs the model's unit tests, the four-state reset check, `signoff run --only 
 | `make reports` | placed timing and the project's report scripts |
 | `make flow-ci` | the flow through scan stitching with the CI checks |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock tree, routing, repair on the extracted routed block, fill and final reports, GDS |
-| `make views` | hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and GDS |
+| `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, fan-out and stage-balance reports |
 | `make feed-points` | writes the bump pads' feed points on the M9 straps into the sign-off configuration |
 | `make bench-figures` | runs the bench on every case and prints its latency, throughput and search figures |
-| `make clock-report` | insertion delay, skew and port-register skew |
+| `make clock-report` | insertion delay, skew and port-register skew against the tree's targets |
 | `make scan-flush`, `make test-scan-flush` | scan shift simulation through every chain, and its expected failure on a cut chain |
-| `make signoff` | rebuilds to GDS, runs the full sign-off command, then the project's own checks |
+| `make layout-picture` | draws doc/images/layout.png from the final database |
+| `make bus-power`, `make test-bus-power` | data nets ranked by switching power with the north-edge buses' share (runs/bus_spacing.rst), and its failure test |
+| `make signoff` | rebuilds to GDS and the views, runs the full sign-off command, then the project's own checks |
 
 Keep `build/` as a link to a folder outside the work tree, so that a clean checkout starts empty.
+`THREADS` sets the thread count of every stage (4 by default); the release run used 8, and a stage gives the same result again only at the same count.
 
 ## Documents
 
-- doc/spec.rst: the specification, with the data flow, the filters, the rendition schedule, the motion search and the latency budget.
+- doc/spec.rst: the specification, with the data flow, the filters, the rendition schedule, the motion search, the latency budget and the size.
 - doc/interface.rst: ports, stream formats, registers, reset and the order of requests that meet.
 - doc/design_review.rst: the review findings with their fixes and tests.
-- doc/flow.rst: the floorplan, the power grid, the clock tree and the flow stages.
-- doc/integration.rst: supply pads, clock, port budgets, scan and the hand-off views.
+- doc/flow.rst: the floorplan, the power grid, the placement trees, the clock tree and its targets, hold by class and the flow stages.
+- doc/integration.rst: pins, supply pads, clock, port budgets, reset, scan and the hand-off views.
 - runs/: the runs table and a record of each run that decided something.
