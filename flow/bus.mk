@@ -70,13 +70,17 @@ bus-route:
 
 # Route run RUN's global route in detail, then extract it and time it as the eco stage does
 # before its repair, with the SPEF left for bus-power
-.PHONY: bus-detail-route
+.PHONY: bus-detail-route bus-extract
 bus-detail-route:
 	@mkdir -p $(LOGS)
 	@echo "stage detail_route: $(BUILD)/5_1_grt.odb"
 	@env time -f "detail_route: %e s, %M kB peak" $(OPENROAD) flow/scripts/detail_route.tcl \
 	  > $(LOGS)/detail_route.log 2>&1 || { tail -n 30 $(LOGS)/detail_route.log; exit 1; }
-	@grep "^detail route:" $(LOGS)/detail_route.log
+	@grep "^detailed route:" $(LOGS)/detail_route.log
+	$(MAKE) --no-print-directory bus-extract
+
+bus-extract:
+	@mkdir -p $(LOGS)
 	@echo "bus extract: $(BUILD)/5_2_route.odb"
 	@env time -f "bus extract: %e s, %M kB peak" $(OPENROAD) scripts/bus_extract.tcl \
 	  > $(LOGS)/bus_extract.log 2>&1 || { tail -n 30 $(LOGS)/bus_extract.log; exit 1; }

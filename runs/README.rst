@@ -172,3 +172,12 @@ runs/signoff.csv holds sign-off's reference figures of run full4, the release bu
      - none
      - 0 (router and the kit's DRC deck)
      - 58,397 cells, 60.6%
+   * - bus4_ndr (runs/bus_spacing.rst)
+     - 0ba8d00, bus rule on full4's clock tree
+     - detailed route, extracted before repair
+     - -15.5
+     - -0.018
+     - -8.9 SS, +0.2 FF
+     - none
+     - 0 (router)
+     - 62,448 cells, 60.5%

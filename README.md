@@ -64,7 +64,7 @@ Closed:
 - Sign-off of run full4: SIGNOFF PASS at 943 ps in both modes at SS, TT and FF, with DRC, LVS, equivalence, gate-level simulation and the static drop at the bump pads.
 - The hand-off views (`make views`) and the committed abstracts in views/, which sign-off's `rebuilt` check compares with every new build.
 - Hold by class: the scan reorder took the shift paths under the hold margin at FF from 965 to 59, and the clock tree's hold buffers from 5,926 (run full2) to 2,025.
-- The north-edge bus analysis by switching power (runs/bus_spacing.rst).
+- The north-edge bus analysis by switching power (runs/bus_spacing.rst). The buses carry 6.2% of the data nets' switching power in run full4, and 301 of their nets are among those that carry 80% of it. Double spacing on M6 and M7 for those nets read 1.9% less power at global route but 4.9% more once routed and extracted, with setup 13.5 ps worse before repair, so the rule is not kept.
 
 Open (signoff/pending lists each with its figure and cause):
 - Stage balance: the ingress stage ends 147.9 ps before the worst stage at SS, against 120 ps. It was 104.7 ps in run full2. Its paths start 380 ps after the mean clock arrival, as the port budget sets them, and carry about 350 ps of logic. The fix to try next is a slower Vt on that stage's logic, or moving logic into it in the RTL; neither has been run.
