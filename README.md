@@ -87,7 +87,8 @@ make signoff THREADS=8                             # all of the above, sign-off 
 ```
 
 The views land in `build/pyramid_scaler/views/`.
-Run at eight threads, the stages give run full4's results again; another thread count gives another, equally valid, layout.
+`make signoff` exits with an error while the two project checks listed under Open still miss, after running every step.
+At eight threads, synthesis, placement and the clock tree gave runs full3 and full4 the same figures, but global routing did not (runs/full4_release.rst), so a rebuild can differ from run full4 from global routing on, and sign-off's `record` check then shows by how much.
 doc/integration.rst describes each view and what rests on the abstract SRAMs.
 
 ## RTL freeze
@@ -123,7 +124,7 @@ It runs the model's unit tests, the four-state reset check, `signoff run --only 
 | `make signoff` | rebuilds to GDS and the views, runs the full sign-off command, then the project's own checks |
 
 Keep `build/` as a link to a folder outside the work tree, so that a clean checkout starts empty.
-`THREADS` sets the thread count of every stage (4 by default); the release run used 8, and a stage gives the same result again only at the same count.
+`THREADS` sets the thread count of every stage (4 by default); the release run used 8, and a rebuild comes closest to it at the same count.
 
 ## Documents
 
