@@ -1,8 +1,8 @@
 Physical flow
 =============
 
-The pyramid scaler is built as one ASAP7 hard macro. Its logic (about 55,000 cells after
-synthesis) sits above a row of ten SRAM macros along the south edge, and every signal pin is on
+The pyramid scaler is built as one ASAP7 hard macro. Its logic (55,562 cells after synthesis in
+run full4) sits above a row of ten SRAM macros along the south edge, and every signal pin is on
 the north edge. The flow synthesizes with ORFS and then runs its own OpenROAD stages, each of
 which reads the database of the stage before it and saves its own under ``build/pyramid_scaler``.
 
@@ -21,10 +21,10 @@ You run the flow from the top of the work tree:
    make flow-ci      # through scan stitching, with the CI checks
    make cts          # clock tree, with setup and hold repair
    make route        # global route with repair, then detailed route
-   make eco          # repair on extracted parasitics, and routing of what changed
+   make eco          # clock-leaf repair, repair on extracted parasitics, whole block routed again
    make final        # fill, netlist, extraction and the final timing reports
    make gds          # stream out with KLayout
-   make signoff      # all of the above, then the sign-off command and the project's checks
+   make signoff      # GDS and views, then the sign-off command and the project's checks
 
 A stage is redone when the content of its inputs changes (scripts, settings, constraints or the
 database before it), not when only their dates change. ``RUN=flowdev`` sends a run to the
@@ -35,7 +35,8 @@ scratch folder ``build/flowdev``. Every setting is in ``flow/config.mk``.
    ===============  ===========================  =============================================
    Stage            Database                     Work
    ===============  ===========================  =============================================
-   floorplan        ``2_1_floorplan.odb``        die from area, rows, tracks, macros, pins, taps
+   floorplan        ``2_1_floorplan.odb``        die from the fixed core, rows, tracks, macros,
+                                                 pins, taps
    pdn              ``2_2_pdn.odb``              core grid, SRAM grids
    scan swap        ``2_3_scan_swap.odb``        every flop to its SDFH twin
    global place     ``3_1_global_place.odb``     placement, register clones
@@ -46,7 +47,8 @@ scratch folder ``build/flowdev``. Every setting is in ``flow/config.mk``.
                                                  buffers, scan reorder, repair
    global route     ``5_1_grt.odb``              routing estimate, repair, incremental route
    detailed route   ``5_2_route.odb``            M2 to M7, antenna check
-   eco              ``5_3_eco.odb``              repair on extracted parasitics, ECO route
+   eco              ``5_3_eco.odb``              clock-leaf repair, repair on extracted
+                                                 parasitics, full reroute
    final            ``6_final.odb``              fill, netlist, SPEF, timing reports
    gds              ``6_final.gds``              stream out
    ===============  ===========================  =============================================
@@ -66,8 +68,8 @@ core twice as wide as it is high and the long edge to the north.
 
 The width is rounded to 0.432 um (a whole number of placement sites and M3 and M5 tracks) and the
 height to the 0.27 um row. A margin of 2.16 um surrounds the core, and the die is rounded up to
-the 0.048 um pitch of M4 and M5 so that the pins lie on its edge. The die area of 20,616 um\ :sup:`2`
-is the specification's limit on the outline.
+the 0.048 um pitch of M4 and M5 so that the pins lie on its edge. The die area is 20,615 um\ :sup:`2`,
+within the specification's limit of 20,616 um\ :sup:`2` on the outline.
 
 .. table:: Outline from the frozen netlist
 
@@ -92,9 +94,10 @@ in facing pairs. The left macro of each pair is mirrored (MY), so the pin edges 
 SRAM pins. From west to east the pairs are octave 1, the window store, octave 2 with octave 3,
 trim 0 and trim 1.
 
-The north edge is divided into six equal stretches. Each of the first five holds one pair,
-centered, and the sixth has no macro. The pairs' lower edge is at 2.16 um, a multiple of the
-0.048 um M4 pitch, so the M4 pins of every macro land on the tracks. Rows are cut 1.08 um around
+The core's width is divided into six equal stretches, which also hold the pins on the north
+edge. Each of the first five has one pair centered below it, and the sixth has no macro. The
+pairs' lower edge is at 2.16 um, a multiple of the 0.048 um M4 pitch, so the M4 pins of every
+macro land on the tracks. Rows are cut 1.08 um around
 each macro, which is the keep-out for cells.
 
 Pins
@@ -103,7 +106,7 @@ Pins
 Every signal pin is on M5 on the north edge. The pins are ordered from west to east by
 interface, then by field (tdata, tuser, tkeep, tlast, tvalid, tready), then by bit with the LSB
 first. ``flow/scripts/pins.tcl`` finds the ports by name, so new ports need no change to it
-unless they start a new interface.
+unless they start a new interface or field.
 
 .. table:: Pin stretches, west to east
 
@@ -151,7 +154,9 @@ draw about three quarters of the power in the south strip, so the worst point si
 between two pads of the south row. Run route8, with the M8 and M9 straps on a 10.8 um pitch and
 one feed point a bump, dropped 6.01% on VDD at the octave 3 SRAM. The mesh now has twice the
 straps, and the pads feed along the straps that they cover. M8 and M9 allow no wider strap than
-2 um, so the pitch was halved instead of the width doubled.
+2 um, so the pitch was halved instead of the width doubled. Run full4 dropped 1.68% on VDD
+(11.8 mV at the octave 3 SRAM) and 1.51% on VSS at the bump pads, estimates on the abstract
+SRAMs.
 
 The pitches below M8 were chosen from OpenROAD's drop analysis of the placed design, fed on
 every M9 strap, with every macro at 8 mW and the logic at the default activity (about 70 mW).
@@ -159,7 +164,7 @@ That analysis understates the drop at the bump pads, but it ranks the lower laye
 there comes from the logic in the channel of the middle pair, which the M5 straps reach only
 once at a 5.4 um pitch.
 
-.. table:: Worst static drop on VDD at placement, fed on every M9 strap
+.. table:: Worst static drop on VDD at placement, fed on every M9 strap (estimates)
 
    ===================================================  ==========
    Grid (M5, M7, M8 and M9 pitch)                       Drop
@@ -193,9 +198,9 @@ Placement
 
 ABC's buffer chains are removed before global placement, so that repair builds trees from the
 placement. After placement every register named ``phase``, ``coef_sel``, ``line_addr``,
-``window_half``, ``e0_source`` or ``e1_source`` with more than 24 loads is cloned, with its loads
+``window_half``, ``e0_source`` or ``e1_source`` with more than 23 loads is cloned, with its loads
 split into groups of at most 23 by location, since scan stitching later adds the next flop's SI
-to each copy. Clock wires are estimated on M5, the layer that the clock tree will use.
+to each copy. Clock wires are estimated on M5 until the clock tree is built.
 
 Every data and control input gets a BUFx4 at its pin before repair, so that no port drives
 logic directly and the wire to the port registers has a strong driver. ``core_clk`` feeds the
@@ -214,12 +219,12 @@ them from the smallest buffer, and a limit tried earlier on every net cost more 
 
 .. table:: Buffer chains at placement from the same scan-stitched database (3 or more in series)
 
-   ==========================  ============  ===============  ============  ===========
-   Placement                   Nets          Longest chain    Worst delay   Slow WNS
-   ==========================  ============  ===============  ============  ===========
-   repair only (run full2)     183           15 buffers       488 ps        -8.1 ps
-   trees of at most 24 loads   55            5 buffers        202 ps        -22.5 ps
-   ==========================  ============  ===============  ============  ===========
+   ====================================  ======  ===============  ============  ===========
+   Placement                             Nets    Longest chain    Worst delay   Slow WNS
+   ====================================  ======  ===============  ============  ===========
+   repair only (run full2)               183     15 buffers       488 ps        -8.1 ps
+   trees of at most 24 loads (trial e4)  55      7 buffers        202 ps        -22.5 ps
+   ====================================  ======  ===============  ============  ===========
 
 The chains that remain drive the SRAMs' write masks, whose inputs are large, over 9 loads along
 a macro's pin edge. Those paths have more than 390 ps of slack. The placement stage writes
@@ -234,25 +239,25 @@ port's own driver then sees one small input. In run full2 the port drove that 20
 BUFx24 root directly, which took 68 ps and gave the root a 134 ps slew. The feed has no
 wide-wire rule. Between two cell pins, a rule of double width and spacing made the global router
 count 200 tracks for the feed in every cell along its route, and clearing that overflow took 48
-extra iterations. The tree below the root is built by OpenROAD from BUFx4, BUFx8 and BUFx12 in LVT,
+extra iterations in trial v2. The tree below the root is built by OpenROAD from BUFx4, BUFx8 and BUFx12 in LVT,
 the flops' own Vt, and its trunk nets are routed and estimated on M6 and M7.
 
 The tree builder clusters the register clock pins into leaves and the clock gates into groups,
-and builds an H-tree over each. Of the 8,816 registers, 3,040 are ungated and 5,776 sit behind
-about 100 clock gates, two of which (the trim engines') gate 1,322 registers each. The gated
-path is the longer one: root, the tree over the gates, the gate, and a tree below it. The
-builder balances the ungated registers against it with delay buffers. With its own clustering
+and builds an H-tree over each. In run full2, of the 8,816 registers, 3,040 were ungated and
+5,776 sat behind about 100 clock gates, two of which (the trim engines') gated 1,322 registers
+each. The gated path is the longer one: root, the tree over the gates, the gate, and a tree below
+it. The builder balances the ungated registers against it with delay buffers. With its own clustering
 (10 registers within 50 um) the ungated tree had five H-tree levels and took 38 delay buffers,
 six of them in series (174 ps) ahead of every ungated register in run full2. Leaves of up to
 24 registers within 60 um and gate groups of up to 16 within 120 um take a level off both
-trees, and 24 delay buffers then balance them. Larger leaves (32 registers within 80 um) made
-setup worse by 30 ps before repair and were not taken.
+trees, and 24 delay buffers then balance them (trial v2). Larger leaves (32 registers within
+80 um, trial v3) made setup worse by about 32 ps before repair and were not taken.
 
 The SRAM clock pins are taken off the clock before the tree is built, because the tree builder
 would otherwise give the macros a tree of their own that arrives long before the registers. Each
 SRAM then gets a BUFx8 beside its pins, driven from the net above the register leaf nearest to
 it, so the macro is clocked about one buffer after the registers around it. The SRAMs' read
-paths into the registers are the block's tightest (under 20 ps of slack at SS in run full2), and
+paths into the registers were the block's tightest in run full2 (under 20 ps of slack at SS), and
 that late clock is part of their budget.
 
 The tree builder leaves large gated branches early. Every branch of 500 or more registers behind
@@ -281,6 +286,12 @@ register paths, which needed 92 endpoints mended at the fast corner with 69 ps o
 with 59 ps. ``make clock-report`` prints the insertion delay, the skew and each port register's
 distance from the mean at both corners, and fails when a target is missed.
 
+In run full4 the tree met the insertion delay (404.1 ps) and the port window (31.3 ps at SS), but
+not the skew, which was 67.6 ps at SS before the eco stage's clock-leaf repair and 71.4 ps after
+it, because the two upsized leaves arrive about 9 ps before the rest. ``make clock-report``
+therefore fails on run full4, and signoff/pending lists the miss. Sign-off's own ``clocks`` check,
+which holds the port window and the register clock slew, passes.
+
 After the tree is built, the scan chains are reordered by clock leaf (``flow/scripts/
 scan_reorder.tcl``). The flops of each chain keep their chain and its two ends, and in between
 they are grouped by the leaf net that clocks them. The leaves go in bins of 10 ps of fast-corner
@@ -294,11 +305,11 @@ Setup is then repaired at the slow corner and hold at both, with a hold margin o
 stage writes ``reports/hold_classes.rpt``, which counts the hold endpoints under the margin by
 class, before the reorder, before repair and after it.
 
-.. table:: Hold endpoints under the 8 ps margin at FF before repair, on one placement (worst slack)
+.. table:: Hold endpoints under the 8 ps margin at FF before repair, on placement e4 (worst slack)
 
    ===========================  ==============  ===================  ===================
    Class                        Stock leaves    Stock leaves,        Leaves of 24,
-                                                reordered            reordered
+                                                reordered (c3)       reordered (v2)
    ===========================  ==============  ===================  ===================
    Scan shift (Q to SI)         994 (-42.7 ps)  59 (-41.4 ps)        61 (-42.1 ps)
    Input port                   11 (-15.5 ps)   11 (-15.5 ps)        10 (-14.2 ps)
@@ -310,7 +321,7 @@ class, before the reorder, before repair and after it.
 The SRAM inputs are what hold repair is left with. The macros' Liberty asks for about 50 ps of
 hold at their inputs, and their clock arrives after the registers that feed them. Clocking them
 earlier would move the same time out of the read paths, which have none to spare. Run full2 put
-5,926 hold buffers in at this stage.
+5,926 hold buffers in at this stage, and run full4 put in 2,025.
 
 Routing
 -------
@@ -327,18 +338,18 @@ extracted clock arrivals. It repairs what the extracted wires show. A clock leaf
 an edge slower than 65 ps at SS gets a BUFx12f driver first, because sign-off holds register
 clock pins to 60 ps at TT and these wire-bound edges read about 1.2 times slower at SS. In run
 full4 one leaf reached 64.3 ps at TT, since it gathered the engine source clones with
-configuration registers 66 um away. Slew repair builds its
-buffer trees on Steiner estimates. Setup repair only sizes, swaps pins and clones, and it is
-timed on the global route's estimate, which reads slower than the routed wires. It works to a
+configuration registers 66 um away, and the repair took that leaf and one other. Slew repair
+builds its buffer trees on Steiner estimates. Setup repair only sizes, swaps pins and clones, and
+it is timed on the global route's estimate, which reads slower than the routed wires. It works to a
 setup margin of 10 ps on top of that, because the whole block is routed again afterwards and new
 routes move each path's slack by a few picoseconds either way. Hold repair inserts delay buffers
 with the 8 ps margin. Every unchanged cell is locked while the new and resized cells are
-legalized. The changed nets are routed globally, and then
-every signal wire is removed and the whole block is routed again from its global route. Routing
-only the changed nets kept every other wire, and the router can neither move a kept wire nor
-reach a pin behind one. In run full3 it stopped twice on DRT-1231 at kept nets beside a change,
-and then three times on the same 103 violations against kept wires in the crowded north-west
-corner.
+legalized. The changed nets are routed globally, and then every signal wire is removed and the
+whole block is routed again from its global route. If repair changed nothing, the routed
+database passes through unchanged. Routing only the changed nets kept every other wire, and the
+router can neither move a kept wire nor reach a pin behind one. In run full3 it stopped twice
+on DRT-1231 at kept nets beside a change, and then three times on the same 103 violations
+against kept wires in the crowded north-west corner.
 
 The final stage then fills the rows, writes the netlist, extracts again, reads the constraints
 again and reports setup and hold at each corner.
@@ -360,6 +371,13 @@ the report scripts.
    ``scripts/stage_balance.py``     every pipeline stage within 120 ps of the worst
    ``scripts/floorplan_check.py``   outline, macros, keep-outs, pins, chains, layers
    ===============================  ================================================
+
+``make final-reports`` runs the same scripts on the final database, and ``make signoff`` runs it
+after the sign-off command. In run full4 the stage-balance script fails there and in
+``make views``. The ingress stage (s1) ends 147.9 ps before the worst stage at SS, against
+120 ps, because its worst path is 380 ps of input delay and then about 350 ps of logic to
+``u_ingress.beat_plane[1]``, shorter than the other stages. The block met setup and hold at
+every corner in that run, and signoff/pending lists the miss.
 
 ``make flow-ci`` reads each SDC on the stitched design and fails on an unconstrained endpoint,
 a name that matches nothing, a macro that is not fixed inside the core or overlaps another, and

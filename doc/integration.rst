@@ -120,11 +120,13 @@ of the timing views (see `Timing views`_).
    Port registers from the mean        47.15 ps      31.3 ps            15.7 ps
    ==================================  ============  =================  =================
 
-The skew misses the tree's own target, which signoff/pending lists. The port registers, which
-set your clock balance, are inside their window at every corner. Two clock leaves of the
-configuration registers have a BUFx12f driver from the eco stage and arrive about 9 ps before
-the rest (runs/full4_release.rst). The timing views give ``core_clk`` the BUFx12's input
-capacitance (1.42 fF at SS).
+The skew misses the tree's own target, so ``make clock-report`` fails on run full4, and
+signoff/pending lists the miss. The skew was 67.6 ps before the eco stage gave two clock leaves
+of the configuration registers a BUFx12f driver, and it is 71.4 ps after, because those leaves
+now arrive about 9 ps before the rest (runs/full4_release.rst, section Clock tree). The port
+registers, which set your clock balance, are inside their window at every corner, and sign-off's
+``clocks`` check passes. The timing views give ``core_clk`` the BUFx12's input capacitance
+(1.42 fF at SS).
 
 Reset
 -----
@@ -192,14 +194,16 @@ fails on a cut chain.
 
 A capture cycle is a functional cycle, timed in ``func`` at 943 ps. Each mode holds ``scan_en`` at a
 constant, so a change of ``scan_en`` is not timed in either mode. Switch it only while
-``core_clk`` is stopped. In run full4 shift met setup by 4.06 ns and hold by 7.2 ps.
+``core_clk`` is stopped. In run full4 shift met setup by 4.06 ns at SS, and the two modes
+together met hold by 7.2 ps.
 
 Hand-off views
 --------------
 
 The views are written from the final stage of a build folder (``6_final.odb``, ``6_final.v``,
 ``6_final.spef`` and ``6_final.gds``) into ``build/RUN/views`` (``build/pyramid_scaler/views`` by
-default) and checked by one command, which runs the flow first if the final stage is missing:
+default) and checked by one command, which first runs every stage of the flow that is missing
+or whose inputs have changed:
 
 .. code-block:: sh
 
@@ -208,8 +212,7 @@ default) and checked by one command, which runs the flow first if the final stag
 The views are rewritten when the content of one of their inputs changes. These are the final
 stage's files, ``func.sdc``, ``shift.sdc``, ``flow.sdc``, ``flow/scripts/views.tcl`` and the
 settings ``ASAP7_USE_VT`` and ``VIEW_RUN``. The two register reports are written again on every
-run. Each OpenROAD session runs on ``THREADS`` threads, and in run full4 the whole target took
-about four minutes with ``make -j3 views THREADS=4``.
+run. Each OpenROAD session runs on ``THREADS`` threads (4 unless you set it).
 
 .. table:: Hand-off views
 
@@ -334,7 +337,14 @@ their own.
    ====================  ==========================================================================
 
 A register report that misses its limit is kept in the views folder, so that you can see what
-missed. The slack that the netlist, SPEF and functional SDC give together at SS is written to
+missed. In run full4 the stage-balance report misses, so ``make views`` fails on it although every
+view is written and read back. The ingress stage (s1) ends 147.9 ps before the worst stage at SS,
+against the 120 ps limit, because its worst path (from ``in_tvalid``, 380 ps after the mean clock
+arrival, through about 350 ps of logic) is shorter than those of the other stages. The report
+judges the balance of the pipeline and not its timing, which meets setup and hold at every corner,
+and signoff/pending lists the miss.
+
+The slack that the netlist, SPEF and functional SDC give together at SS is written to
 ``reports/views/netlist.rpt`` of the build folder.
 
 Committed abstracts
@@ -388,8 +398,8 @@ table below rests on these models, so every figure that depends on the SRAMs is 
    ========================  ====================================================================
    Layout                    the block's GDS holds an empty cell for each SRAM
    Timing                    the one typical view serves SS, TT and FF, with a 10% derate either
-                             way in the constraints. The SRAM read paths are the tightest in the
-                             block (under 20 ps of slack at SS in run full2), and the SRAM inputs
+                             way in the constraints. The SRAM read paths were the tightest in the
+                             block in run full2 (under 20 ps of slack at SS), and the SRAM inputs
                              ask for about 50 ps of hold
    Timing views              every arc through an SRAM, as the second line of each Liberty file
                              says

@@ -124,7 +124,7 @@ FF in the abstract model, so those buffers rest on the abstract SRAMs.
      - 58,397
    * - workload power at TT (sign-off, estimate)
      - 104.0 mW
-     - 99.5 mW
+     - 99.6 mW
 
 Clock tree
 ----------
@@ -134,6 +134,7 @@ Clock tree
    slow: insertion delay mean 404.1 ps, min 376.6 ps, max 448.0 ps, skew 71.4 ps
    slow: port registers from 385.0 to 435.4 ps, worst 31.3 ps from the mean at u_variance.accumulators[10].stored_square[14]$_DFF_P_/CLK, 0 of 397 outside 47.2 ps
    fast: insertion delay mean 237.9 ps, min 217.1 ps, max 261.6 ps, skew 44.4 ps
+   fast: port registers from 223.4 to 253.6 ps, worst 15.7 ps from the mean at u_motion.u_loader.write_address[4]$_DFFE_PP_/CLK, 0 of 397 outside 47.2 ps
    clock report: skew 71.4 ps over 60 ps
 
 The mean insertion delay fell from 442.2 ps in run full2 to 404.1 ps, inside the 420 ps target,
