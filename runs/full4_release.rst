@@ -144,6 +144,40 @@ since the two upsized leaves now arrive about 9 ps earlier than the rest. The sk
 listed in signoff/pending. Sign-off's ``clocks`` check, which holds the port window and the
 register clock slew, passes.
 
+Skew trial b40
+~~~~~~~~~~~~~~
+
+Both the earliest and the latest registers of the final tree sit on gated branches of the
+variance accumulators (accumulators 15 and 14, about 42 registers behind each clock gate). The clock stage delays only gated branches of 500 registers or more toward the
+mean, so trial b40 ran the clock stage of run full4 again from its placed database with
+``CLOCK_BALANCE_SINKS=40`` and four threads, which put delay buffers ahead of 15 accumulator
+gates. Judged at the clock stage, on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, clock stage
+     - full4
+     - b40
+   * - insertion delay, mean / min / max (ps)
+     - 410.1 / 384.9 / 443.5
+     - 411.5 / 385.6 / 443.5
+   * - skew (ps)
+     - 58.6
+     - 57.9
+   * - setup WNS / TNS after repair (ps)
+     - -20.4 / -29
+     - -20.4 / -30
+   * - cells
+     - 61,990
+     - 61,794
+
+The skew did not move. One BUFx4 ahead of a gate adds about 28 ps, twice what most of those
+branches were early by, so they went from early to late, and the late branches are beyond what
+delay buffers can mend. The trial was not carried
+on. The clock stage's estimate also reads the skew about 13 ps below the routed figure (58.6
+against 71.4 ps), so a fix must leave that much room at this stage.
+
 Sign-off
 --------
 
