@@ -276,9 +276,41 @@ The stage-balance report fails on the ingress stage::
 Its worst path starts at ``in_tvalid`` 380 ps after the mean clock arrival, as the port budget
 sets it, and reaches ``u_ingress.beat_plane[1]`` through the port's BUFx4, an OR3x1 that drives
 24 loads and three more gates, 346 ps in all. In run full2 the same
-stage lay 104.7 ps below the worst. The fix is to give the ingress stage's logic the slower Vt
-that the design review foresees for short stages (RVT, which the flow does not yet load), or to
-move the first octave filter step into the ingress stage in the RTL. Neither was run.
+stage lay 104.7 ps below the worst.
+
+The design review's fix for short stages is a slower Vt. A trial in OpenSTA on the final database
+and SPEF at SS (trial rvt, not built) read the RVT Liberty and LEF beside the flow's LVT and SLVT,
+and swapped every LVT and SLVT cell in the fan-in of the ingress stage's registers to its RVT
+twin, 212 of the cone's 279 cells. The twins have the same footprint, so no cell moves and no
+wire changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - full4
+     - trial rvt
+   * - worst arrival at the ingress stage (ps)
+     - 1158.0
+     - 1265.0
+   * - below the worst stage (ps, limit 120)
+     - 147.9
+     - 40.9
+   * - worst slack at the ingress stage (ps)
+     - +118.6
+     - +11.3
+   * - block setup WNS (ps)
+     - +2.0
+     - +2.0
+   * - pins over the slew or capacitance limit
+     - 0
+     - 0
+
+That would meet the balance limit with its timing intact. It was not built into release 1.0,
+because every reader of the final database (the final stage, the views, the GDS merge, the
+scan flush and the reports) reads only the Vts in ``ASAP7_USE_VT``, and adding RVT there reruns
+the whole flow. The next step is a stage after the eco stage that makes this swap, with RVT added
+only for the stages after it, and then sign-off of the result at FF and TT as well.
 
 Release
 -------

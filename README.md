@@ -67,7 +67,7 @@ Closed:
 - The north-edge bus analysis by switching power (runs/bus_spacing.rst). The buses carry 6.2% of the data nets' switching power in run full4, and 301 of their nets are among those that carry 80% of it. Double spacing on M6 and M7 for those nets read 1.9% less power at global route but 4.9% more once routed and extracted, with setup 13.5 ps worse before repair, so the rule is not kept.
 
 Open (signoff/pending lists each with its figure and cause):
-- Stage balance: the ingress stage ends 147.9 ps before the worst stage at SS, against 120 ps. It was 104.7 ps in run full2. Its paths start 380 ps after the mean clock arrival, as the port budget sets them, and carry about 350 ps of logic. The fix to try next is a slower Vt on that stage's logic, or moving logic into it in the RTL; neither has been run.
+- Stage balance: the ingress stage ends 147.9 ps before the worst stage at SS, against 120 ps. It was 104.7 ps in run full2. Its paths start 380 ps after the mean clock arrival, as the port budget sets them, and carry about 350 ps of logic. A timing trial on the final database (not built) put the stage's 212 logic cells on RVT twins of the same footprint and read 40.9 ps below the worst with +11.3 ps of slack, so the fix to build next is that swap as a stage after the eco stage (runs/full4_release.rst).
 - Clock skew: 71.4 ps at SS against the tree's own 60 ps target. The port registers, which the integrator balances against, are within 31.3 ps of the mean, and sign-off's clock checks pass.
 
 ## Release 1.0
