@@ -300,7 +300,7 @@ wire changes:
      - +118.6
      - +11.3
    * - block setup WNS (ps)
-     - +2.0
+     - +2.1 (final stage)
      - +2.0
    * - pins over the slew or capacitance limit
      - 0
