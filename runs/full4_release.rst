@@ -310,7 +310,10 @@ That would meet the balance limit with its timing intact. It was not built into 
 because every reader of the final database (the final stage, the views, the GDS merge, the
 scan flush and the reports) reads only the Vts in ``ASAP7_USE_VT``, and adding RVT there reruns
 the whole flow. The next step is a stage after the eco stage that makes this swap, with RVT added
-only for the stages after it, and then sign-off of the result at FF and TT as well.
+only for the stages after it, and then sign-off of the result at FF and TT as well. Note that
+the kit has two RVT FF Liberty files of the SIMPLE group (dated 211120 and 250407), where every
+other group and Vt has one, so the view writer, which stops on more than one, must be told
+which to read.
 
 Release
 -------
