@@ -181,3 +181,21 @@ runs/signoff.csv holds sign-off's reference figures of run full4, the release bu
      - none
      - 0 (router)
      - 62,448 cells, 60.5%
+   * - b40, b40x2, g8 (runs/full4_release.rst)
+     - clock stage of d900521 on full4's placement, one setting each
+     - clock tree (g8 also routed and extracted)
+     - -20.4 (g8 routed: -8.0)
+     - -0.030, -0.035, -0.027
+     - +14.5, +14.4, +9.4 SS
+     - none (g8)
+     - 0 (g8, router)
+     - skew at the clock stage 57.9, 62.1, 49.7 ps; g8 routed 61.6 ps
+   * - rvt (runs/full4_release.rst)
+     - OpenSTA on full4's final database
+     - timing trial, not built
+     - +2.0
+     -
+     -
+     -
+     -
+     - ingress stage 40.9 ps below the worst

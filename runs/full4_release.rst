@@ -144,39 +144,80 @@ since the two upsized leaves now arrive about 9 ps earlier than the rest. The sk
 listed in signoff/pending. Sign-off's ``clocks`` check, which holds the port window and the
 register clock slew, passes.
 
-Skew trial b40
-~~~~~~~~~~~~~~
+Skew trials
+~~~~~~~~~~~
 
 Both the earliest and the latest registers of the final tree sit on gated branches of the
-variance accumulators (accumulators 15 and 14, about 42 registers behind each clock gate). The clock stage delays only gated branches of 500 registers or more toward the
-mean, so trial b40 ran the clock stage of run full4 again from its placed database with
-``CLOCK_BALANCE_SINKS=40`` and four threads, which put delay buffers ahead of 15 accumulator
-gates. Judged at the clock stage, on placement estimates:
+variance accumulators (accumulators 15 and 14, about 42 registers behind each clock gate). Three
+trials ran the clock stage of run full4 again from its placed database with four threads, each
+with one change, and were judged at the clock stage on placement estimates:
 
-.. list-table::
+- b40: ``CLOCK_BALANCE_SINKS=40``, so that the clock stage also delays gated branches of 40
+  registers or more toward the mean. It put delay buffers ahead of 15 accumulator gates.
+- b40x2: the same with ``CLOCK_DELAY_BUFFER=BUFx2_ASAP7_75t_L``, a smaller delay step.
+- g8: ``CLOCK_GATE_CLUSTER=8`` and ``CLOCK_GATE_DIAMETER_UM=60``, clock gates grouped by 8
+  within 60 um instead of 16 within 120 um, so that the tree over the gates has fewer long arms.
+  Trial g8 was also routed globally and in detail with eight threads and extracted as the eco
+  stage does before its repair.
+
+.. list-table:: Clock stage at SS (placement estimates)
    :header-rows: 1
 
-   * - Figure at SS, clock stage
+   * - Figure
      - full4
      - b40
+     - b40x2
+     - g8
    * - insertion delay, mean / min / max (ps)
      - 410.1 / 384.9 / 443.5
      - 411.5 / 385.6 / 443.5
+     - 409.9 / 381.4 / 443.5
+     - 406.5 / 378.8 / 428.5
    * - skew (ps)
      - 58.6
      - 57.9
+     - 62.1
+     - 49.7
    * - setup WNS / TNS after repair (ps)
      - -20.4 / -29
      - -20.4 / -30
-   * - cells
-     - 61,990
-     - 61,794
+     - -20.4 / -35
+     - -20.4 / -27
+   * - hold repair cells
+     - 2,025
+     - 1,818
+     - 1,854
+     - 2,124
 
-The skew did not move. One BUFx4 ahead of a gate adds about 28 ps, twice what most of those
-branches were early by, so they went from early to late, and the late branches are beyond what
-delay buffers can mend. The trial was not carried
-on. The clock stage's estimate also reads the skew about 13 ps below the routed figure (58.6
-against 71.4 ps), so a fix must leave that much room at this stage.
+.. list-table:: Routed and extracted, before the eco stage's repair, at SS
+   :header-rows: 1
+
+   * - Figure
+     - full4
+     - g8
+   * - skew (ps)
+     - 71.2
+     - 61.6
+   * - port registers from the mean (ps)
+     - 30.5
+     - 19.7
+   * - setup WNS / TNS (ps)
+     - -2.0 / -2
+     - -8.0 / -10
+   * - hold WNS at FF (ps)
+     - +0.7
+     - +2.0
+   * - router violations
+     - 0
+     - 0
+
+Delaying branches did not help. One BUFx4 ahead of a gate adds about 28 ps, twice what most of
+those branches were early by, so they went from early to late, and a BUFx2 did no better. The
+late branches are beyond what delay buffers can mend. Smaller gate groups cut the latest arrival
+by 15 ps and the skew by 8.9 ps at the clock stage. Routed and extracted, it is 9.6 ps below
+run full4's, but at 61.6 ps still over the target, with setup 6 ps worse before repair. None of the three was carried
+into the release. The target stays in signoff/pending with run full4's figure, and g8's
+grouping is the best start for a later fix, which must leave about 12 ps for routing.
 
 Sign-off
 --------
