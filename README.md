@@ -68,7 +68,7 @@ Closed:
 
 Open (signoff/pending lists each with its figure and cause):
 - Stage balance: the ingress stage ends 147.9 ps before the worst stage at SS, against 120 ps. It was 104.7 ps in run full2. Its paths start 380 ps after the mean clock arrival, as the port budget sets them, and carry about 350 ps of logic. A timing trial on the final database (not built) put the stage's 212 logic cells on RVT twins of the same footprint and read 40.9 ps below the worst with +11.3 ps of slack, so the fix to build next is that swap as a stage after the eco stage (runs/full4_release.rst).
-- Clock skew: 71.4 ps at SS against the tree's own 60 ps target. The port registers, which the integrator balances against, are within 31.3 ps of the mean, and sign-off's clock checks pass.
+- Clock skew: 71.4 ps at SS against the tree's own 60 ps target. The port registers, which the integrator balances against, are within 31.3 ps of the mean, and sign-off's clock checks pass. Three trials from run full4's placement missed the target; the best, clock gates grouped by 8 within 60 um, read 61.6 ps routed and extracted against run full4's 71.2 ps (runs/full4_release.rst).
 
 ## Release 1.0
 
