@@ -274,7 +274,7 @@ FINAL_REPORTS := $(REPORTS)/6_final
 .PHONY: final-reports
 final-reports: $(BUILD)/6_final.odb
 	@mkdir -p $(LOGS)
-	REPORT_INPUT=6_final.odb $(OPENROAD) flow/scripts/reports.tcl > $(LOGS)/final_reports.log 2>&1 \
+	REPORT_INPUT=6_final.odb $(FINAL_ENV) $(OPENROAD) flow/scripts/reports.tcl > $(LOGS)/final_reports.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/final_reports.log; exit 1; }
 	@grep -h "worst slack" $(LOGS)/final_reports.log
 	@failed=""; \

@@ -6,6 +6,10 @@ BACKEND_SETTINGS = $(FLOW_SETTINGS) $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING
 BACKEND_INPUTS = flow/constraints/flow.sdc flow/scripts/load.tcl flow/scripts/corners.tcl
 PYTHON_EXE ?= python3
 
+# Stages and reports from the threshold-voltage swap on read the final database's cells
+FINAL_SETTINGS = $(BACKEND_SETTINGS) $(foreach name,FINAL_VT VT_SWAP_VT VT_SWAP_PINS VT_SWAP_MARGIN_PS VT_SWAP_SKIP,$(name)=$($(name)))
+FINAL_ENV      = ASAP7_USE_VT="$(FINAL_VT)"
+
 # ---------------------------------------------------------------- clock tree
 
 $(HASHES)/cts.sha: FORCE | $(BUILD)/3_4_detail_place.odb
@@ -46,13 +50,24 @@ $(BUILD)/5_3_eco.odb: $(HASHES)/eco.sha
 .PHONY: eco
 eco: $(BUILD)/5_3_eco.odb
 
+# ---------------------------------------------------------------- threshold-voltage swap
+
+$(HASHES)/vt_swap.sha: FORCE | $(BUILD)/5_3_eco.odb
+	$(call content_hash,$(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef $(BACKEND_INPUTS) flow/scripts/vt_swap.tcl,$(FINAL_SETTINGS))
+
+$(BUILD)/5_4_vt_swap.odb: $(HASHES)/vt_swap.sha
+	$(call run_stage,vt_swap,$(FINAL_ENV),vt_swap)
+
+.PHONY: vt_swap
+vt_swap: $(BUILD)/5_4_vt_swap.odb
+
 # ---------------------------------------------------------------- fill, final views and reports
 
-$(HASHES)/finish.sha: FORCE | $(BUILD)/5_3_eco.odb
-	$(call content_hash,$(BUILD)/5_3_eco.odb $(BACKEND_INPUTS) flow/scripts/finish.tcl,$(BACKEND_SETTINGS))
+$(HASHES)/finish.sha: FORCE | $(BUILD)/5_4_vt_swap.odb
+	$(call content_hash,$(BUILD)/5_4_vt_swap.odb $(BACKEND_INPUTS) flow/scripts/finish.tcl,$(FINAL_SETTINGS))
 
 $(BUILD)/6_final.odb: $(HASHES)/finish.sha
-	$(call run_stage,finish,,finish)
+	$(call run_stage,finish,$(FINAL_ENV),finish)
 
 .PHONY: final
 final: $(BUILD)/6_final.odb
@@ -63,7 +78,7 @@ CLOCK_REPORT_STAGE ?= 6_final
 .PHONY: clock-report
 clock-report:
 	@mkdir -p $(LOGS)
-	@REPORT_INPUT=$(CLOCK_REPORT_STAGE).odb $(OPENROAD) scripts/clock_report.tcl 2>&1 \
+	@REPORT_INPUT=$(CLOCK_REPORT_STAGE).odb $(FINAL_ENV) $(OPENROAD) scripts/clock_report.tcl 2>&1 \
 	  | tee $(LOGS)/clock_report_$(CLOCK_REPORT_STAGE).log | grep -v "^\[WARNING STA-1212\]"
 
 # ---------------------------------------------------------------- GDS
@@ -71,12 +86,12 @@ clock-report:
 GDS_INPUTS = $(BUILD)/6_final.odb flow/scripts/gds.py
 
 $(HASHES)/gds.sha: FORCE | $(BUILD)/6_final.odb
-	$(call content_hash,$(GDS_INPUTS),$(BACKEND_SETTINGS) $(DESIGN_NAME) $(GDS_ALLOW_EMPTY))
+	$(call content_hash,$(GDS_INPUTS),$(FINAL_SETTINGS) $(DESIGN_NAME) $(GDS_ALLOW_EMPTY))
 
 $(BUILD)/6_final.gds: $(HASHES)/gds.sha
 	@mkdir -p $(LOGS)
 	@echo "stage gds: $(notdir $@)"
-	@env time -f "gds: %e s, %M kB peak" $(PYTHON_EXE) flow/scripts/gds.py --def $(BUILD)/6_final.def \
+	@$(FINAL_ENV) env time -f "gds: %e s, %M kB peak" $(PYTHON_EXE) flow/scripts/gds.py --def $(BUILD)/6_final.def \
 	  --out $@ > $(LOGS)/gds.log 2>&1 || { tail -n 30 $(LOGS)/gds.log; exit 1; }
 	@tail -n 1 $(LOGS)/gds.log
 

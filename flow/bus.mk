@@ -21,7 +21,7 @@ bus-power:
 	  BUS_PARASITICS=$(if $(filter global_route,$(BUS_PARASITICS)),global_route,$(abspath $(BUS_PARASITICS))) \
 	  BUS_PORTS='$(BUS_PORTS)' BUS_POWER_SHARE=$(BUS_POWER_SHARE) BUS_NET_SHARE=$(BUS_NET_SHARE) \
 	  BUS_NETS=$(if $(BUS_NETS),$(abspath $(BUS_NETS))) \
-	  env time -f "bus power: %e s, %M kB peak" $(OPENROAD) scripts/bus_power.tcl > $(BUS_POWER_LOG) 2>&1 \
+	  $(FINAL_ENV) env time -f "bus power: %e s, %M kB peak" $(OPENROAD) scripts/bus_power.tcl > $(BUS_POWER_LOG) 2>&1 \
 	  || { tail -n 30 $(BUS_POWER_LOG); exit 1; }
 	@sed '/^Highest/,$$d' $(REPORTS)/bus_power/$(BUS_POWER_STAGE).rpt
 	@tail -n 1 $(BUS_POWER_LOG)

@@ -144,6 +144,22 @@ ROUTE_ADJUSTMENT = 0.25
 # the wires.
 FILL_MASTERS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
+# ---------------------------------------------------------------- threshold-voltage swap
+
+# The ingress stage's registers end early (run full4: 147.9 ps before the worst stage, against
+# the 120 ps stage balance), so the logic in the fan-in of their data pins takes its RVT twin on
+# the routed database, as the plan's stage-balance fix names. Every path through a swapped
+# cell keeps 10 ps of setup slack at SS. The kit's RVT FF Liberty of the SIMPLE group gives the
+# XOR, XNOR and half-adder cells arcs that its SS file lacks, so those keep their own cells.
+VT_SWAP_VT        = RVT
+VT_SWAP_PINS      = u_ingress.beat_*/D
+VT_SWAP_MARGIN_PS = 10
+VT_SWAP_SKIP      = HAxp5 XNOR2* XOR2*
+export VT_SWAP_VT VT_SWAP_PINS VT_SWAP_MARGIN_PS VT_SWAP_SKIP
+
+# Threshold voltages in the final database, which every stage and report after the swap reads
+FINAL_VT = $(ASAP7_USE_VT) $(VT_SWAP_VT)
+
 export CLOCK_FEED_BUFFER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SRAM_BUFFER CLOCK_TRUNK_LAYERS CLOCK_BALANCE_SINKS \
   CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS CLOCK_SINK_CLUSTER CLOCK_SINK_DIAMETER_UM CLOCK_GATE_CLUSTER \
   CLOCK_GATE_DIAMETER_UM CLOCK_DELAY_BUFFER SCAN_ORDER_BIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT ROUTE_ADJUSTMENT FILL_MASTERS

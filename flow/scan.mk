@@ -1,7 +1,7 @@
 # Scan shift simulation
 
 SCAN_NETLIST ?= $(BUILD)/6_final.v
-SCAN_FLUSH = $(PYTHON) scripts/scan_flush.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --vt $(ASAP7_USE_VT) \
+SCAN_FLUSH = $(PYTHON) scripts/scan_flush.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --vt $(FINAL_VT) \
   --threads $(THREADS)
 
 # Shift patterns through every chain of the netlist

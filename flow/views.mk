@@ -21,7 +21,7 @@ define check_view_log
 endef
 
 $(HASHES)/views.sha: FORCE | $(BUILD)/6_final.odb $(BUILD)/6_final.gds
-	$(call content_hash,$(VIEW_INPUTS),ASAP7_USE_VT=$(ASAP7_USE_VT) VIEW_RUN=$(VIEW_RUN))
+	$(call content_hash,$(VIEW_INPUTS),FINAL_VT=$(FINAL_VT) VIEW_RUN=$(VIEW_RUN))
 
 # ---------------------------------------------------------------- layout, netlist and parasitics
 
@@ -33,12 +33,12 @@ $(addprefix $(VIEWS)/pyramid_scaler.,gds v spef): $(VIEWS)/pyramid_scaler.%: $(H
 # ---------------------------------------------------------------- abstract and constraints
 
 $(VIEWS)/pyramid_scaler.lef $(VIEWS)/pyramid_scaler_func.sdc &: $(HASHES)/views.sha
-	$(call run_stage,views_abstract,VIEW_STEP=abstract,views)
+	$(call run_stage,views_abstract,VIEW_STEP=abstract $(FINAL_ENV),views)
 	@test -s $(VIEWS)/pyramid_scaler_func.sdc || { echo "views_abstract wrote no SDC"; exit 1; }
 	$(call check_view_log,views_abstract,$(VIEWS)/pyramid_scaler.lef $(VIEWS)/pyramid_scaler_func.sdc)
 
 $(VIEWS)/pyramid_scaler_shift.sdc: $(HASHES)/views.sha
-	$(call run_stage,views_shift,VIEW_STEP=shift,views)
+	$(call run_stage,views_shift,VIEW_STEP=shift $(FINAL_ENV),views)
 	$(call check_view_log,views_shift,$@)
 
 # ---------------------------------------------------------------- timing views
@@ -47,7 +47,7 @@ $(VIEWS)/pyramid_scaler_shift.sdc: $(HASHES)/views.sha
 # several corners loaded, the FF view is given the SS clock-to-output, which hides hold misses
 # at the top level.
 $(VIEW_CORNERS:%=$(VIEWS)/pyramid_scaler_%.lib): $(VIEWS)/pyramid_scaler_%.lib: $(HASHES)/views.sha
-	$(call run_stage,views_$*,VIEW_STEP=$*,views)
+	$(call run_stage,views_$*,VIEW_STEP=$* $(FINAL_ENV),views)
 	$(call check_view_log,views_$*,$@)
 
 # ---------------------------------------------------------------- register reports
@@ -59,11 +59,11 @@ VIEW_REPORTS   := $(addprefix $(VIEWS)/pyramid_scaler_,register_fanout.rpt stage
 
 $(HASHES)/views_reports.sha: FORCE | $(BUILD)/6_final.odb
 	$(call content_hash,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/constraints/flow.sdc \
-	  flow/scripts/load.tcl flow/scripts/reports.tcl,$(foreach name,ASAP7_USE_VT FLOW_DONT_USE \
+	  flow/scripts/load.tcl flow/scripts/reports.tcl,$(foreach name,FINAL_VT FLOW_DONT_USE \
 	  MIN_CLK_ROUTING_LAYER,$(name)=$($(name))))
 
 $(VIEW_REGISTERS): $(HASHES)/views_reports.sha
-	$(call run_stage,views_reports,REPORT_INPUT=6_final.odb,reports)
+	$(call run_stage,views_reports,REPORT_INPUT=6_final.odb $(FINAL_ENV),reports)
 
 # The scripts take under a second, so they run every time, with the limits as set now. A report
 # that misses its limit is kept for the integrator, and the views target fails on it below.
@@ -86,12 +86,12 @@ VIEW_FIGURES := $(REPORTS)/views/figures.rpt
 VIEW_NETLIST := $(REPORTS)/views/netlist.rpt
 
 $(VIEW_FIGURES): $(VIEW_FILES)
-	$(call run_stage,views_check,VIEW_STEP=check,views)
+	$(call run_stage,views_check,VIEW_STEP=check $(FINAL_ENV),views)
 	@cat $@
 
 # Read the netlist, SPEF and SDC together, as the integrator will
 $(VIEW_NETLIST): $(addprefix $(VIEWS)/pyramid_scaler,.v .spef _func.sdc)
-	$(call run_stage,views_netlist,VIEW_STEP=netlist,views)
+	$(call run_stage,views_netlist,VIEW_STEP=netlist $(FINAL_ENV),views)
 	$(call check_view_log,views_netlist,$@)
 	@cat $@
 

@@ -1,7 +1,7 @@
 # Fill, final views and sign-off timing
 
 set ::clock_tree_built 1
-set stage_input 5_3_eco.odb
+set stage_input 5_4_vt_swap.odb
 source $::env(PROJECT_DIR)/flow/scripts/corners.tcl
 set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports/6_final

@@ -13,7 +13,13 @@ proc read_corner_liberty {corner} {
   global lib_dir
   foreach vt $::env(ASAP7_USE_VT) {
     foreach group {AO INVBUF OA SIMPLE} {
-      set paths [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+      # The kit names its RVT FF file of the SIMPLE group twice, once through a link
+      set paths {}
+      foreach path [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz] {
+        if {[file type $path] ne "link"} {
+          lappend paths $path
+        }
+      }
       if {[llength $paths] != 1} {
         error "expected one $group $vt $corner Liberty, found $paths"
       }
