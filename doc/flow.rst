@@ -49,6 +49,7 @@ scratch folder ``build/flowdev``. Every setting is in ``flow/config.mk``.
    detailed route   ``5_2_route.odb``            M2 to M7, antenna check
    eco              ``5_3_eco.odb``              clock-leaf repair, repair on extracted
                                                  parasitics, full reroute
+   vt swap          ``5_4_vt_swap.odb``          RVT twins in the ingress stage's fan-in
    final            ``6_final.odb``              fill, netlist, SPEF, timing reports
    gds              ``6_final.gds``              stream out
    ===============  ===========================  =============================================
@@ -350,6 +351,25 @@ database passes through unchanged. Routing only the changed nets kept every othe
 router can neither move a kept wire nor reach a pin behind one. In run full3 it stopped twice
 on DRT-1231 at kept nets beside a change, and then three times on the same 103 violations
 against kept wires in the crowded north-west corner.
+
+Threshold-voltage swap
+----------------------
+
+The plan balances the pipeline stages within 120 ps of the worst stage at SS, and lets the
+choice of threshold voltage balance what the stage split leaves. The ingress stage (s1) is the
+short one: its paths start with the 380 ps input delay of the port budget and then carry about
+350 ps of logic to the ``u_ingress.beat_*`` registers, and in run full4 it ended 147.9 ps before
+the worst stage. The vt swap stage (``flow/scripts/vt_swap.tcl``) reads the eco stage's database
+and parasitics and puts every logic cell in the fan-in of those registers' data pins on its RVT
+twin. Clock-tree cells, registers and clock gates are left alone. A twin has the same size, pins and
+obstructions on the routing and cut layers (the stage compares them and stops on a difference),
+so no cell moves and no wire changes; only the threshold-voltage layers and the delays change.
+Any swapped cell on a path that then ends below 10 ps of setup slack at SS is put back, round by
+round, and the stage stops if the swap adds a slew or capacitance violation. The kit's RVT FF
+Liberty of the SIMPLE group gives the XOR, XNOR and half-adder cells arcs that its SS file lacks,
+so a session with both corners loaded would time those cells wrongly at FF; those cells keep
+their own threshold voltage. The RVT cells also leak less than the LVT ones they replace.
+Every stage and report after the swap reads the LVT, SLVT and RVT libraries (``FINAL_VT``).
 
 The final stage then fills the rows, writes the netlist, extracts again, reads the constraints
 again and reports setup and hold at each corner.

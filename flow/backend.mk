@@ -7,7 +7,7 @@ BACKEND_INPUTS = flow/constraints/flow.sdc flow/scripts/load.tcl flow/scripts/co
 PYTHON_EXE ?= python3
 
 # Stages and reports from the threshold-voltage swap on read the final database's cells
-FINAL_SETTINGS = $(BACKEND_SETTINGS) $(foreach name,FINAL_VT VT_SWAP_VT VT_SWAP_PINS VT_SWAP_MARGIN_PS VT_SWAP_SKIP,$(name)=$($(name)))
+FINAL_SETTINGS = $(BACKEND_SETTINGS) $(foreach name,FINAL_VT VT_SWAP_VT VT_SWAP_PINS VT_SWAP_MARGIN_PS VT_SWAP_SKIP VT_SWAP_FILL_MASTERS,$(name)=$($(name)))
 FINAL_ENV      = ASAP7_USE_VT="$(FINAL_VT)"
 
 # ---------------------------------------------------------------- clock tree

@@ -155,7 +155,11 @@ VT_SWAP_VT        = RVT
 VT_SWAP_PINS      = u_ingress.beat_*/D
 VT_SWAP_MARGIN_PS = 10
 VT_SWAP_SKIP      = HAxp5 XNOR2* XOR2*
-export VT_SWAP_VT VT_SWAP_PINS VT_SWAP_MARGIN_PS VT_SWAP_SKIP
+
+# Fillers of the twins' threshold voltage, on top of FILL_MASTERS, because the filler placement
+# fills each gap beside a cell with a filler of that cell's threshold-voltage layer
+VT_SWAP_FILL_MASTERS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+export VT_SWAP_VT VT_SWAP_PINS VT_SWAP_MARGIN_PS VT_SWAP_SKIP VT_SWAP_FILL_MASTERS
 
 # Threshold voltages in the final database, which every stage and report after the swap reads
 FINAL_VT = $(ASAP7_USE_VT) $(VT_SWAP_VT)

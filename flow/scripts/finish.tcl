@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 set reports $::env(BUILD_DIR)/reports/6_final
 file mkdir $reports
 
-# Fill the empty sites
-filler_placement $::env(FILL_MASTERS)
+# Fill the empty sites, with fillers of every threshold voltage in the database
+filler_placement [concat $::env(FILL_MASTERS) $::env(VT_SWAP_FILL_MASTERS)]
 check_placement -verbose
 global_connect
 
