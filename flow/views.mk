@@ -12,10 +12,12 @@ VIEW_FILES    = $(addprefix $(VIEWS)/pyramid_scaler,.gds .lef .v .spef $(VIEW_MO
 # a build from a clean checkout writes the committed files byte for byte.
 export VIEW_RUN ?= $(RUN)
 
-# OpenSTA only warns about a SPEF or SDC name that matches nothing, so a view fails on those warnings
+# OpenSTA only warns about a SPEF or SDC name that matches nothing, so a view fails on those
+# warnings. STA-1111 is left out: it names a Liberty arc of the kit's RVT FF SIMPLE file that
+# the SS file lacks, in sessions that load several corners, and no name of the design.
 VIEW_NAME_MISSES = WARNING STA-[0-9]+.*(not found|not a pin|matches no|no .* matching)
 define check_view_log
-	@if grep -m 5 -E "$(VIEW_NAME_MISSES)" $(LOGS)/$(1).log; then \
+	@if grep -v "WARNING STA-1111" $(LOGS)/$(1).log | grep -m 5 -E "$(VIEW_NAME_MISSES)"; then \
 	  echo "$(1): a name in the SPEF or SDC matches nothing in the design"; rm -f $(2); exit 1; \
 	fi
 endef
