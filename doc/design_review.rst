@@ -61,8 +61,8 @@ First round
    * - R9
      - The octave horizontal stage arrives near 850 to 980 ps while wire-only stages arrive near 300 to 410 ps, against a 120 ps balance limit.
      - medium
-     - No stage without logic in the cascade or trim paths, a one-stage vertical filter, transport merged into the first trim stage.
-     - stage-balance report on the placed and the final database, every stage within 120 ps on run full2 (runs/full2_signoff.rst)
+     - No stage without logic in the cascade or trim paths, a one-stage vertical filter, transport merged into the first trim stage, and RVT cells in the ingress stage's fan-in (the vt swap stage, doc/flow.rst).
+     - stage-balance report on the placed and the final database: every stage within 120 ps on run full2 (runs/full2_signoff.rst); the ingress stage 147.9 ps below the worst on run full4 and 40.9 ps on run full5 with the vt swap stage (runs/full5_vt_swap.rst)
    * - R10
      - Sign-off counts each SRAM at about 7.8 mW (its own clock power plus the 2 mW added), not 2 mW.
      - medium

@@ -368,8 +368,13 @@ Any swapped cell on a path that then ends below 10 ps of setup slack at SS is pu
 round, and the stage stops if the swap adds a slew or capacitance violation. The kit's RVT FF
 Liberty of the SIMPLE group gives the XOR, XNOR and half-adder cells arcs that its SS file lacks,
 so a session with both corners loaded would time those cells wrongly at FF; those cells keep
-their own threshold voltage. The RVT cells also leak less than the LVT ones they replace.
-Every stage and report after the swap reads the LVT, SLVT and RVT libraries (``FINAL_VT``).
+their own threshold voltage. Every stage and report after the swap reads the LVT, SLVT and RVT
+libraries (``FINAL_VT``), and the final fill adds RVT fillers, because the filler placement
+fills each gap with a filler of its neighbours' threshold-voltage layer.
+
+In run full5 the stage swapped 203 cells (47 BUFx4 among them, most of the rest AO21, NOR2 and
+INV) and put none back. The ingress stage moved from 147.9 to 40.9 ps below the worst stage,
+setup at SS from +2.1 to +2.0 ps, and hold did not change (runs/full5_vt_swap.rst).
 
 The final stage then fills the rows, writes the netlist, extracts again, reads the constraints
 again and reports setup and hold at each corner.
@@ -393,11 +398,12 @@ the report scripts.
    ===============================  ================================================
 
 ``make final-reports`` runs the same scripts on the final database, and ``make signoff`` runs it
-after the sign-off command. In run full4 the stage-balance script fails there and in
-``make views``. The ingress stage (s1) ends 147.9 ps before the worst stage at SS, against
+after the sign-off command. In run full4 the stage-balance script failed there and in
+``make views``: the ingress stage (s1) ended 147.9 ps before the worst stage at SS, against
 120 ps, because its worst path is 380 ps of input delay and then about 350 ps of logic to
-``u_ingress.beat_plane[1]``, shorter than the other stages. The block met setup and hold at
-every corner in that run, and signoff/pending lists the miss.
+``u_ingress.beat_plane[1]``, shorter than the other stages. Run full5 added the vt swap stage
+(see `Threshold-voltage swap`_), and every script passes there, the stage-balance report with
+the ingress stage 40.9 ps below the worst (runs/full5_vt_swap.rst).
 
 ``make flow-ci`` reads each SDC on the stitched design and fails on an unconstrained endpoint,
 a name that matches nothing, a macro that is not fixed inside the core or overlaps another, and

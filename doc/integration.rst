@@ -7,9 +7,13 @@ the block use M1 to M7, so a top-level route may pass over it only on layers abo
 has one clock, ``core_clk``, at 943 ps, and a synchronous active-low reset, ``core_rst_n``. Ports,
 stream formats and registers are given in the interface specification.
 
-The abstract and timing views committed in ``views/`` are those of run full4, the signed-off
-build of release 1.0 (runs/full4_release.rst), whose build folder was ``build/pyramid_scaler``.
-Every figure below names the run that it comes from.
+The abstract and timing views committed in ``views/`` are those of run full5, the signed-off
+build of release 1.1 (runs/full5_vt_swap.rst), whose build folder was ``build/pyramid_scaler``.
+Run full5 is run full4 (runs/full4_release.rst) with the vt swap stage added after the eco stage
+and every stage after it built again: its placement, clock tree and wires are run full4's, and
+203 logic cells in the ingress stage's fan-in are RVT twins of run full4's cells. Every figure
+below names the run that it comes from; sign-off read the same clock tree, drop and scan figures
+on both runs.
 
 Pins
 ----
@@ -246,8 +250,8 @@ Timing views
 ~~~~~~~~~~~~
 
 Each timing view is written by ``write_timing_model`` in an OpenROAD session of its own, with
-only that corner's Liberty loaded: the LVT and SLVT cell libraries at SS, TT or FF, and the one
-typical view of each SRAM. The session reads the final database, the routed SPEF and
+only that corner's Liberty loaded: the LVT, SLVT and RVT cell libraries at SS, TT or FF, and the
+one typical view of each SRAM. The session reads the final database, the routed SPEF and
 ``flow/constraints/func.sdc`` with the clock tree built and the clock propagated. Note that the
 corners must not share a session. With several corners loaded, the FF view is given the SS
 clock-to-output delays, which hides hold violations at the top level.
@@ -282,21 +286,24 @@ Times are in ps and capacitances in fF.
 VDD and VSS appear in the views as plain pins, because ``write_timing_model`` writes no
 ``pg_pin`` groups.
 
-The figures below are from the views of run full4, at the smallest load in the tables and the
+The figures below are from the views of run full5, at the smallest load in the tables and the
 larger of rise and fall. ``make views`` writes the same figures for the layout in hand to
 ``reports/views/figures.rpt`` of the build folder, for the slowest clock-to-output arc at SS, the
 fastest at FF and the largest setup arc.
 
-.. table:: Timing views of run full4 (ps)
+.. table:: Timing views of run full5 (ps)
 
    ======  =============  =============  ====================  ===================  ==============
-   Corner  Insertion min  Insertion max  ``scan_out[1]``       ``ren0_tuser[3]``    ``core_rst_n``
+   Corner  Insertion min  Insertion max  ``scan_out[1]``       ``ren0_tuser[3]``    ``in_tvalid``
                                          clock-to-output       clock-to-output      setup
    ======  =============  =============  ====================  ===================  ==============
-   SS      385.4          489.6          608.0                 492.0                19.9
-   TT      277.7          348.4          457.1                 356.9                22.1
-   FF      216.8          271.6          372.0                 278.9                31.6
+   SS      385.4          489.6          608.0                 492.0                49.6
+   TT      277.7          348.4          457.1                 356.9                9.1
+   FF      216.8          271.6          372.0                 278.9                -11.6
    ======  =============  =============  ====================  ===================  ==============
+
+The largest setup arc is now ``in_tvalid``'s, since its paths into the ingress stage run on RVT
+cells; in run full4 it was ``core_rst_n``'s (19.9 ps at SS).
 
 Constraints
 ~~~~~~~~~~~
@@ -337,12 +344,10 @@ their own.
    ====================  ==========================================================================
 
 A register report that misses its limit is kept in the views folder, so that you can see what
-missed. In run full4 the stage-balance report misses, so ``make views`` fails on it although every
-view is written and read back. The ingress stage (s1) ends 147.9 ps before the worst stage at SS,
-against the 120 ps limit, because its worst path (from ``in_tvalid``, 380 ps after the mean clock
-arrival, through about 350 ps of logic) is shorter than those of the other stages. The report
-judges the balance of the pipeline and not its timing, which meets setup and hold at every corner,
-and signoff/pending lists the miss.
+missed. In run full5 both reports pass: no watched register drives more than 20 loads, and
+every pipeline stage ends within 60 ps of the worst, the ingress stage 40.9 ps below it since its
+fan-in runs on RVT cells (in run full4, without them, it was 147.9 ps below and ``make views``
+failed on it).
 
 The slack that the netlist, SPEF and functional SDC give together at SS is written to
 ``reports/views/netlist.rpt`` of the build folder.
@@ -370,7 +375,7 @@ same layout gives each committed file back byte for byte. The run on that line i
 folder's name (``RUN``, ``pyramid_scaler`` by default). Set ``VIEW_RUN`` only when the build
 folder holds a copy of another run's final stage.
 
-The files in ``views/`` are those of run full4. To renew them after a change to the layout, run
+The files in ``views/`` are those of run full5. To renew them after a change to the layout, run
 ``make views`` on the new build and copy the four files from ``build/pyramid_scaler/views`` into
 ``views/``.
 

@@ -5,7 +5,7 @@ Each run that decided something has a short record in this folder.
 The table gives the stage each run reached and its figures at that stage.
 Timing is at the slow corner (SS) with the ``func`` constraints, 5% OCV derates and 30 ps of setup uncertainty, unless the record says otherwise.
 Figures that rest on the abstract SRAM models are estimates.
-runs/signoff.csv holds sign-off's reference figures of run full4, the release build, written by ``make signoff SIGNOFF_ARGS=--record``, against which sign-off's ``record`` check holds later runs.
+runs/signoff.csv holds sign-off's reference figures of run full5, the build of release 1.1, written by ``make signoff SIGNOFF_ARGS=--record``, against which sign-off's ``record`` check holds later runs.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +199,12 @@ runs/signoff.csv holds sign-off's reference figures of run full4, the release bu
      -
      -
      - ingress stage 40.9 ps below the worst
+   * - full5 (runs/full5_vt_swap.rst)
+     - full4 to the eco stage; 250c3e8 from the vt swap stage (views of 50ddf46)
+     - vt swap and sign-off (SIGNOFF PASS)
+     - +2.0
+     - 0
+     - +8.8 SS, +7.2 FF
+     - none
+     - 0 (router and the kit's DRC deck)
+     - 58,397 cells, 60.6%; 203 RVT; ingress stage 40.9 ps below the worst

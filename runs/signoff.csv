@@ -9,8 +9,8 @@ pyramid_scaler,excepted_endpoints,0
 pyramid_scaler,exceptions,2
 pyramid_scaler,hold_slack_ns,0.007197
 pyramid_scaler,period_ns,0.943
-pyramid_scaler,power_mw,99.5517
-pyramid_scaler,setup_slack_ns,0.002074
+pyramid_scaler,power_mw,99.5468
+pyramid_scaler,setup_slack_ns,0.001961
 pyramid_scaler,synth_cells,55562
 pyramid_scaler,timed_endpoints,38250
 pyramid_scaler,wire_length_um,338059
