@@ -4,52 +4,53 @@ The pyramid scaler is a flat ASAP7 hard macro for a video transcoder.
 It takes one stream of stripes from the cluster's stream switch and returns, at four samples a cycle, a three-octave pyramid, two freely scaled renditions and lookahead statistics (8x8 variance at half scale and a 16x16 motion search at quarter scale).
 It runs on one clock, `core_clk`, at 943 ps (1.06 GHz), with ten 1R1W SRAM macros and 58,397 standard cells in a die of 200.88 x 102.624 um, with every signal pin on the north edge.
 
-<img src="doc/images/layout.png" alt="Layout of run full4 by unit" width="640">
+<img src="doc/images/layout.png" alt="Layout of run full5 by unit" width="640">
 
-*Run full4: standard cells coloured by unit, the ten SRAMs along the south edge and the pins on the north edge. Grey cells were added by the flow; taps are light grey.*
+*Run full5: standard cells coloured by unit, the ten SRAMs along the south edge and the pins on the north edge. Grey cells were added by the flow; taps are light grey.*
 
-Release 1.0 is signed off.
-Run full4 is the whole flow built from a clean checkout in an empty build folder, and `make signoff` on it gave **SIGNOFF PASS**: 29 checks pass, and frozen, antenna, levels, faults and record have nothing to judge (no frozen netlist, no antenna rules in the kit, no hardened sub-block, no planted faults, and the run wrote the record).
-`signoff run signoff/pyramid_scaler.toml --release` on the same build, at release commit 0ba8d00, gave **SIGNOFF PASS** with 30 checks passed, the record check among them.
-Two of the project's own checks miss and stand in signoff/pending with their figures: the ingress stage ends 147.9 ps before the worst pipeline stage against the 120 ps balance limit, and the clock tree's skew is 71.4 ps against the tree's own 60 ps target.
+Release 1.1 is signed off.
+Run full5 is the whole flow built from a clean checkout in an empty build folder (run full4), with the vt swap stage added after the eco stage and every stage after it built again. `make signoff` on it gave **SIGNOFF PASS**: 29 checks pass, and frozen, antenna, levels, faults and record have nothing to judge (no frozen netlist, no antenna rules in the kit, no hardened sub-block, no planted faults, and the run wrote the record).
+`signoff run signoff/pyramid_scaler.toml --release` on the same build, at release commit 976da4f, gave **SIGNOFF PASS** with 30 checks passed, the record check among them.
+One of the project's own checks misses and stands in signoff/pending with its figure after three attempts: the clock tree's skew is 71.4 ps against the tree's own 60 ps target.
 
 ## Targets and results
 
-Figures come from run full4 (runs/full4_release.rst): the clean-checkout build in an empty build folder at eight threads (commits 637660e and 10190f8, see Release 1.0), and its `make signoff THREADS=8 SIGNOFF_ARGS=--record` run.
+Figures come from run full5 (runs/full5_vt_swap.rst): the clean-checkout build of run full4 in an empty build folder at eight threads (runs/full4_release.rst), with the vt swap stage and everything after it built again (commits 250c3e8 and 109e8d6, see Release 1.1), and its `make signoff THREADS=8 SIGNOFF_ARGS=--record` run at 50ddf46.
+Runs full4 and full5 share the placement, the clock tree and the wires, so the clock-tree rows hold for both.
 Timing rows are sign-off's, in both modes at SS, TT and FF with extracted parasitics and 5% OCV.
 Every figure that involves the SRAMs rests on their abstract models and is an estimate.
 runs/signoff.csv holds the run's reference figures for sign-off's `record` check.
 
 | Target | Specification | Measured | Status | Source |
 | --- | --- | --- | --- | --- |
-| Clock, setup at SS | 943 ps, slack >= 0 | +2.1 ps; +161.9 ps at TT, +223.2 ps at FF | met | full4, sign-off `slack` |
-| Hold at SS, TT and FF | slack >= 0 in both modes | +8.8 ps at SS, +7.2 ps at TT and FF | met | full4, sign-off `slack` |
-| Shift mode at 5 ns | slack >= 0 | setup +4.06 ns, hold +7.2 ps | met | full4, sign-off `slack` |
-| Port budgets | 380 ps in, 420 ps out, port registers within 47.15 ps of the mean | worst port register 31.3 ps from the mean at SS | met | full4, sign-off `clocks` |
-| Clock slew at the registers | 60 ps at TT | 57.0 ps | met | full4, sign-off `clocks` |
-| Clock tree targets | insertion 420 ps, skew 60 ps at SS | insertion 404.1 ps, skew 71.4 ps | skew open | full4, `make clock-report` |
-| Electrical | Liberty's slew (320 ps) and capacitance, a buffer at each port | worst slew 319.5 ps at SS, 0 pins over, port buffers clean | met | full4, sign-off `electrical` |
-| Routing | no violation, no overflow | 0 router violations, global route without overflow | met | full4, sign-off `routing` |
-| DRC, LVS | the kit's deck, no error | 258 rules, no marker; every port on its net, no short or open | met | full4, sign-off `drc`, `lvs` |
-| Static IR drop | 3% per rail with 2 mW a macro, at the bump pads | VDD 1.68% (11.8 mV), VSS 1.51% (estimate) | met | full4, sign-off `ir` |
-| Power | recorded | 99.6 mW at TT on the workload, 78.4 mW of it in the SRAMs (estimate) | recorded | full4, sign-off `power` |
-| Equivalence | final netlist equals the synthesized netlist and the RTL | 8,827 registers, 178 outputs and 1,458 macro inputs proved equal | met | full4, sign-off `equiv`, `rtl` |
-| Gate-level simulation | every run on the synthesized and final netlists | 22 of 22, from three random starts and all ones | met | full4, sign-off `gatesim` |
-| Ingress throughput | 4.0 samples a cycle | 4.0 | met | full4, sign-off `goals` |
-| Search rate | at most 1,536 cycles a block | 1,370 | met | full4, sign-off `goals` |
-| Rendition latency | at most 19 cycles, equal for every ratio and phase | 9 in every run | met | full4, sign-off `goals` |
-| Die area | at most 20,616 um2 | 20,615 um2, 200.88 x 102.624 um | met | full4, sign-off `goals` |
-| Size | the count at `TRIM_PHASES` = 8 (doc/spec.rst), at most 100,000 | 55,562 after synthesis, 54,660 placed, 58,397 final | met | full4, sign-off `size`, `placement` |
+| Clock, setup at SS | 943 ps, slack >= 0 | +2.0 ps; +161.9 ps at TT, +223.1 ps at FF | met | full5, sign-off `slack` |
+| Hold at SS, TT and FF | slack >= 0 in both modes | +8.8 ps at SS, +7.2 ps at TT and FF | met | full5, sign-off `slack` |
+| Shift mode at 5 ns | slack >= 0 | setup +4.06 ns, hold +7.2 ps | met | full5, sign-off `slack` |
+| Port budgets | 380 ps in, 420 ps out, port registers within 47.15 ps of the mean | worst port register 31.3 ps from the mean at SS | met | full5, sign-off `clocks` |
+| Clock slew at the registers | 60 ps at TT | 57.0 ps | met | full5, sign-off `clocks` |
+| Clock tree targets | insertion 420 ps, skew 60 ps at SS | insertion 404.1 ps, skew 71.4 ps | skew open | full4 and full5, `make clock-report` |
+| Electrical | Liberty's slew (320 ps) and capacitance, a buffer at each port | worst slew 319.5 ps at SS, 0 pins over, port buffers clean | met | full5, sign-off `electrical` |
+| Routing | no violation, no overflow | 0 router violations, global route without overflow | met | full5, sign-off `routing` |
+| DRC, LVS | the kit's deck, no error | 258 rules, no marker; every port on its net, no short or open | met | full5, sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail with 2 mW a macro, at the bump pads | VDD 1.68% (11.8 mV), VSS 1.51% (estimate) | met | full5, sign-off `ir` |
+| Power | recorded | 99.5 mW at TT on the workload, 78.4 mW of it in the SRAMs (estimate) | recorded | full5, sign-off `power` |
+| Equivalence | final netlist equals the synthesized netlist and the RTL | 8,827 registers, 178 outputs and 1,458 macro inputs proved equal | met | full5, sign-off `equiv`, `rtl` |
+| Gate-level simulation | every run on the synthesized and final netlists | 22 of 22, from three random starts and all ones | met | full5, sign-off `gatesim` |
+| Ingress throughput | 4.0 samples a cycle | 4.0 | met | full5, sign-off `goals` |
+| Search rate | at most 1,536 cycles a block | 1,370 | met | full5, sign-off `goals` |
+| Rendition latency | at most 19 cycles, equal for every ratio and phase | 9 in every run | met | full5, sign-off `goals` |
+| Die area | at most 20,616 um2 | 20,615 um2, 200.88 x 102.624 um | met | full5, sign-off `goals` |
+| Size | the count at `TRIM_PHASES` = 8 (doc/spec.rst), at most 100,000 | 55,562 after synthesis, 54,660 placed, 58,397 final | met | full5, sign-off `size`, `placement` |
 | `TRIM_PHASES` | 8 to 24, nearest the planned count | 8 | set | runs/trial_synthesis.rst |
-| SLVT share | at most 32% | 10.1% | met | full4, `make final-reports` |
-| Register fan-out (phase, coef_sel, line_addr, window_half, engine sources) | at most 24 loads | at most 20, `window_half` copies 14, scan input counted | met | full4, `make final-reports` |
-| Stage balance | every stage within 120 ps of the worst | s1 (ingress) 147.9 ps below the worst, the others within 60 ps | open | full4, `make final-reports` |
-| Utilization | 54% at the floorplan | 54.1% at the floorplan, 60.6% final | met | full4 |
-| Outline, pins, macros | 2:1, pins north in switch order, macros in facing pairs | 196.56 x 98.28 um core, 315 pins in order, five MY/R0 pairs | met | full4, floorplan check |
-| Scan | full scan, eight chains | eight chains of 1,103 flops, every chain flushed at 5 ns | met | full4, `make scan-flush` |
-| Bench | every run passes | 11 of 11 | met | full4, sign-off `bench` |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | met | full4, sign-off `coverage` |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 29 of 30 (96.7%) and 20 of 20 | met | full4, sign-off `mutants` |
+| SLVT share | at most 32% | 10.1% (RVT 0.3%) | met | full5, `make final-reports` |
+| Register fan-out (phase, coef_sel, line_addr, window_half, engine sources) | at most 24 loads | at most 20, `window_half` copies 14, scan input counted | met | full5, `make final-reports` |
+| Stage balance | every stage within 120 ps of the worst | s1 (ingress) 40.9 ps below the worst with 203 RVT cells in its fan-in (147.9 ps in run full4), the others within 60 ps | met | full5, `make final-reports` |
+| Utilization | 54% at the floorplan | 54.1% at the floorplan, 60.6% final | met | full5 |
+| Outline, pins, macros | 2:1, pins north in switch order, macros in facing pairs | 196.56 x 98.28 um core, 315 pins in order, five MY/R0 pairs | met | full5, floorplan check |
+| Scan | full scan, eight chains | eight chains of 1,103 flops, every chain flushed at 5 ns | met | full5, `make scan-flush` |
+| Bench | every run passes | 11 of 11 | met | full5, sign-off `bench` |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | met | full5, sign-off `coverage` |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 29 of 30 (96.7%) and 20 of 20 | met | full5, sign-off `mutants` |
 
 The one surviving mutant of the 30 inverts bit 0 of octave 3's bottom-row vertical sum.
 The stage rounds with `(sum + 8) >> 4`, whose result depends on bits 3 and up only, so no input can show that mutant at an output.
@@ -60,26 +61,28 @@ Closed:
 - The specification (doc/spec.rst), the interface specification (doc/interface.rst), the review table (doc/design_review.rst) and the integration guide (doc/integration.rst).
 - The bit-exact reference model (model/) and the eleven bench runs it generates (tests/cases/).
 - The full RTL, frozen at 03a4f13, and the self-checking testbench, which passes every run on the RTL and on both netlists.
-- The flow from synthesis to GDS, rebuilt from a clean checkout (run full4): fixed outline, power grid, scan, placement with fan-out trees, clock tree with its scan reorder, routing, the eco stage on the extracted routed block, fill and GDS.
-- Sign-off of run full4: SIGNOFF PASS at 943 ps in both modes at SS, TT and FF, with DRC, LVS, equivalence, gate-level simulation and the static drop at the bump pads.
+- The flow from synthesis to GDS, rebuilt from a clean checkout (run full4): fixed outline, power grid, scan, placement with fan-out trees, clock tree with its scan reorder, routing, the eco stage on the extracted routed block, the vt swap stage (run full5), fill and GDS.
+- Sign-off of run full5: SIGNOFF PASS at 943 ps in both modes at SS, TT and FF, with DRC, LVS, equivalence, gate-level simulation and the static drop at the bump pads.
+- Stage balance: the vt swap stage puts the 203 logic cells in the ingress stage's fan-in on RVT twins of the same footprint on the routed database, keeping 10 ps of setup slack on every path through them, and the ingress stage now ends 40.9 ps before the worst stage, against the 120 ps limit (147.9 ps in run full4). Setup at SS moved from +2.1 to +2.0 ps (runs/full5_vt_swap.rst).
 - The hand-off views (`make views`) and the committed abstracts in views/, which sign-off's `rebuilt` check compares with every new build.
 - Hold by class: the scan reorder took the shift paths under the hold margin at FF from 965 to 59, and the clock tree's hold buffers from 5,926 (run full2) to 2,025.
 - The north-edge bus analysis by switching power (runs/bus_spacing.rst). The buses carry 6.2% of the data nets' switching power in run full4, and 301 of their nets are among those that carry 80% of it. Double spacing on M6 and M7 for those nets read 1.9% less power at global route but 4.9% more once routed and extracted, with setup 13.5 ps worse before repair, so the rule is not kept.
 
 Open (signoff/pending lists each with its figure and cause):
-- Stage balance: the ingress stage ends 147.9 ps before the worst stage at SS, against 120 ps. It was 104.7 ps in run full2. Its paths start 380 ps after the mean clock arrival, as the port budget sets them, and carry about 350 ps of logic. A timing trial on the final database (not built) put the stage's 212 logic cells on RVT twins of the same footprint and read 40.9 ps below the worst with +11.3 ps of slack, so the fix to build next is that swap as a stage after the eco stage (runs/full4_release.rst).
 - Clock skew: 71.4 ps at SS against the tree's own 60 ps target. The port registers, which the integrator balances against, are within 31.3 ps of the mean, and sign-off's clock checks pass. Three trials from run full4's placement missed the target; the best, clock gates grouped by 8 within 60 um, read 61.6 ps routed and extracted against run full4's 71.2 ps (runs/full4_release.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 0ba8d00, the commit that the release run checked.
-Run full4 was built at commit 637660e, with the eco stage and everything after it built again at 10190f8, and neither commit since then changes a stage's inputs, so `make signoff` at 0ba8d00 finds every stage current by content.
+Release 1.1 is commit 976da4f, the commit that the release run checked.
+Run full5 is run full4's build folder, built at commit 637660e with the eco stage and everything after it built again at 10190f8 (release 1.0), to which commits 250c3e8 and 109e8d6 added the vt swap stage; `make` found every stage up to the eco stage current by content and built the vt swap stage, the final stage, the GDS and the views again.
+No commit since 50ddf46 changes a stage's inputs, so `make signoff` at 976da4f finds every stage current by content.
 `signoff run signoff/pyramid_scaler.toml --release` on that build gave SIGNOFF PASS: 30 checks passed, among them the record check against runs/signoff.csv, and frozen, antenna, levels and faults had nothing to judge.
+Release 1.0 (commit 0ba8d00, run full4) differs only in the ingress stage's 203 RVT cells, and its stage-balance report missed.
 
 To rebuild every view from a clean checkout:
 
 ```sh
-git checkout 0ba8d00
+git checkout 976da4f
 ln -s /var/cache/pyramid_scaler/build build      # any empty folder outside the work tree
 make gds THREADS=8                                 # synthesis to GDS, 76 minutes in run full4
 make -j3 views THREADS=4                           # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC, reports
@@ -87,8 +90,8 @@ make signoff THREADS=8                             # all of the above, sign-off 
 ```
 
 The views land in `build/pyramid_scaler/views/`.
-`make signoff` exits with an error while the two project checks listed under Open still miss, after running every step.
-At eight threads, synthesis, placement and the clock tree gave runs full3 and full4 the same figures, but global routing did not (runs/full4_release.rst), so a rebuild can differ from run full4 from global routing on, and sign-off's `record` check then shows by how much.
+`make signoff` exits with an error while the project check listed under Open still misses, after running every step.
+At eight threads, synthesis, placement and the clock tree gave runs full3 and full4 the same figures, but global routing did not (runs/full4_release.rst), so a rebuild can differ from run full5 from global routing on, and sign-off's `record` check then shows by how much.
 doc/integration.rst describes each view and what rests on the abstract SRAMs.
 
 ## RTL freeze
@@ -113,7 +116,7 @@ It runs the model's unit tests, the four-state reset check, `signoff run --only 
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in build/pyramid_scaler/ |
 | `make reports` | placed timing and the project's report scripts |
 | `make flow-ci` | the flow through scan stitching with the CI checks |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds` | clock tree, routing, repair on the extracted routed block, fill and final reports, GDS |
+| `make cts`, `make route`, `make eco`, `make vt_swap`, `make final`, `make gds` | clock tree, routing, repair on the extracted routed block, RVT twins in the ingress stage's fan-in, fill and final reports, GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, fan-out and stage-balance reports |
 | `make feed-points` | writes the bump pads' feed points on the M9 straps into the sign-off configuration |
 | `make bench-figures` | runs the bench on every case and prints its latency, throughput and search figures |
