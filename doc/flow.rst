@@ -383,7 +383,8 @@ Checks
 ------
 
 ``make reports`` prints the placed worst slack at the slow corner with the flow SDC and runs
-the report scripts.
+the report scripts. The placed database comes before the vt swap stage, so its stage-balance
+report shows the ingress stage on its LVT and SLVT cells.
 
 .. table:: Report scripts
 

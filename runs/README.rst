@@ -190,6 +190,15 @@ runs/signoff.csv holds sign-off's reference figures of run full5, the build of r
      - none (g8)
      - 0 (g8, router)
      - skew at the clock stage 57.9, 62.1, 49.7 ps; g8 routed 61.6 ps
+   * - g8 through the eco stage (runs/full4_release.rst)
+     - eco stage of 10190f8 on g8's routed database, four threads
+     - eco
+     - +2.7
+     - 0
+     - +17.5 SS, +6.8 FF
+     - none
+     - 0 (router)
+     - 62,638 cells, 60.6%; skew 60.5 ps, one pin over the slew limit
    * - rvt (runs/full4_release.rst)
      - OpenSTA on full4's final database
      - timing trial, not built

@@ -219,6 +219,46 @@ run full4's, but at 61.6 ps still over the target, with setup 6 ps worse before 
 into the release. The target stays in signoff/pending with run full4's figure, and g8's
 grouping is the best start for a later fix, which must leave about 12 ps for routing.
 
+Trial g8 was later taken through the eco stage of commit 10190f8 as well (four threads, on its
+routed database, in the session of release 1.1), to see what the eco stage's clock-leaf repair
+and full reroute do to the grouped tree:
+
+.. list-table:: Trial g8 after the eco stage, at SS
+   :header-rows: 1
+
+   * - Figure
+     - full4 (final)
+     - g8 (eco)
+   * - skew (ps, target 60)
+     - 71.4
+     - 60.5
+   * - insertion delay mean / min / max (ps)
+     - 404.1 / 376.6 / 448.0
+     - 401.1 / 378.7 / 439.1
+   * - port registers from the mean (ps)
+     - 31.3
+     - 20.0
+   * - setup WNS at SS (ps)
+     - +2.1
+     - +2.7
+   * - hold WNS at SS / FF (ps)
+     - +8.8 / +7.2
+     - +17.5 / +6.8
+   * - pins over the slew limit
+     - 0
+     - 1
+   * - clock leaves upsized by the eco stage
+     - 2
+     - 1
+
+The eco stage took the skew from 61.6 to 60.5 ps, still 0.5 ps over the target, and it left one
+pin over the 320 ps slew limit that sign-off's electrical check would fail. In trial g8 the
+latest registers are configuration words of engine 1 (``u_config.g_engine[1].g_hcoef[13]``,
+each behind its own clock gate) and the earliest are variance accumulator 3. g8 is not carried
+into a release: it misses the target by less than the spread that rebuilding from the clock
+stage at eight threads brings (global routing does not repeat between runs, see Stages), and it
+would need a fix of its own for the slew pin.
+
 Sign-off
 --------
 

@@ -69,7 +69,7 @@ Closed:
 - The north-edge bus analysis by switching power (runs/bus_spacing.rst). The buses carry 6.2% of the data nets' switching power in run full4, and 301 of their nets are among those that carry 80% of it. Double spacing on M6 and M7 for those nets read 1.9% less power at global route but 4.9% more once routed and extracted, with setup 13.5 ps worse before repair, so the rule is not kept.
 
 Open (signoff/pending lists each with its figure and cause):
-- Clock skew: 71.4 ps at SS against the tree's own 60 ps target. The port registers, which the integrator balances against, are within 31.3 ps of the mean, and sign-off's clock checks pass. Three trials from run full4's placement missed the target; the best, clock gates grouped by 8 within 60 um, read 61.6 ps routed and extracted against run full4's 71.2 ps (runs/full4_release.rst).
+- Clock skew: 71.4 ps at SS against the tree's own 60 ps target. The port registers, which the integrator balances against, are within 31.3 ps of the mean, and sign-off's clock checks pass. Three trials from run full4's placement missed the target; the best, clock gates grouped by 8 within 60 um, read 61.6 ps routed and extracted against run full4's 71.2 ps, and 60.5 ps after the eco stage, with one pin over the slew limit (runs/full4_release.rst).
 
 ## Release 1.1
 
