@@ -52,7 +52,13 @@ The 203 cells are 51 AO21x1, 47 BUFx4 (the input port buffers of ``in_tdata``, `
 ``in_tlast`` and ``in_tvalid``), 34 NOR2x1, 20 INVx1, 12 AND2x2, 9 AND3x1 and 30 others; nine XOR2 and XNOR2 cells of the
 cone stayed LVT. ``reports/5_4_vt_swap/swapped.tsv`` of the build folder lists them.
 
-Two faults were met on the way and fixed before the run:
+Three faults were met on the way and fixed before the run:
+
+- In the stage's first trial on a copy of run full4's eco database, the twin comparison stopped
+  on the first cell: ``INVx1_ASAP7_75t_R does not have the pin shapes and obstructions of
+  INVx1_ASAP7_75t_L``. The twins' LEF obstructions differ on the threshold-voltage layers
+  (RVTN and RVTP against LVTN and LVTP), so the stage now compares the routing and cut layers,
+  where every twin is equal.
 
 - The first attempt of the final stage stopped with ``[ERROR DPL-0050] No fillers found for
   RVTN``: the filler placement fills each gap with a filler of its neighbours' threshold-voltage
@@ -85,7 +91,9 @@ Project checks
    floorplan check: pass
 
 ``make views`` wrote and read back every view, and both register reports pass; the netlist,
-SPEF and SDC read together give setup +2.0 ps and hold +8.8 ps at SS. The scan flush passed all
+SPEF and SDC read together give setup +2.0 ps and hold +8.8 ps at SS. The largest setup arc of
+the timing views is now ``in_tvalid``'s, 49.6 ps at SS (``core_rst_n``'s 19.9 ps in run full4),
+since its paths into the ingress stage run on RVT cells. The scan flush passed all
 eight chains, and the cut chain failed as it should; the bench figures, the four-state reset
 check and their failure tests passed. ``make clock-report`` fails on the skew, 71.4 ps against
 the tree's 60 ps target, as in run full4, since the tree is the same; insertion delay (404.1 ps)
