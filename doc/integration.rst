@@ -215,8 +215,9 @@ or whose inputs have changed:
 
 The views are rewritten when the content of one of their inputs changes. These are the final
 stage's files, ``func.sdc``, ``shift.sdc``, ``flow.sdc``, ``flow/scripts/views.tcl`` and the
-settings ``ASAP7_USE_VT`` and ``VIEW_RUN``. The two register reports are written again on every
-run. Each OpenROAD session runs on ``THREADS`` threads (4 unless you set it).
+settings ``FINAL_VT`` (the threshold voltages in the final database) and ``VIEW_RUN``. The two
+register reports are written again on every run. Each OpenROAD session runs on ``THREADS``
+threads (4 unless you set it).
 
 .. table:: Hand-off views
 
