@@ -12,11 +12,24 @@ FINAL_ENV      = ASAP7_USE_VT="$(FINAL_VT)"
 
 # ---------------------------------------------------------------- clock tree
 
+# The clock stage's script and inputs. Release 1.1's stage keeps the hash it had, so its saved
+# stages stay current; the trial stage cts_gates adds its procedures and settings.
+ifeq ($(CLOCK_STAGE),cts)
+CTS_INPUTS   = flow/scripts/cts.tcl
+CTS_SETTINGS = $(BACKEND_SETTINGS)
+else ifeq ($(CLOCK_STAGE),cts_gates)
+CTS_INPUTS   = flow/scripts/cts_gates.tcl flow/scripts/clock_build.tcl
+CTS_SETTINGS = $(BACKEND_SETTINGS) $(foreach name,CLOCK_STAGE CLOCK_GATE_MASTERS CLOCK_GATE_SLEW_PS \
+  CLOCK_BALANCE_WINDOW_PS SRAM_CLOCK_OFFSETS SRAM_CLOCK_REACH_UM CLOCK_SRAM_TAP,$(name)=$($(name)))
+else
+$(error CLOCK_STAGE is cts or cts_gates, not $(CLOCK_STAGE))
+endif
+
 $(HASHES)/cts.sha: FORCE | $(BUILD)/3_4_detail_place.odb
-	$(call content_hash,$(BUILD)/3_4_detail_place.odb $(BACKEND_INPUTS) flow/scripts/cts.tcl,$(BACKEND_SETTINGS))
+	$(call content_hash,$(BUILD)/3_4_detail_place.odb $(BACKEND_INPUTS) $(CTS_INPUTS),$(CTS_SETTINGS))
 
 $(BUILD)/4_1_cts.odb: $(HASHES)/cts.sha
-	$(call run_stage,cts,,cts)
+	$(call run_stage,cts,,$(CLOCK_STAGE))
 
 .PHONY: cts
 cts: $(BUILD)/4_1_cts.odb

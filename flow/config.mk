@@ -126,6 +126,30 @@ CLOCK_GATE_DIAMETER_UM    = 120
 CLOCK_BALANCE_SINKS = 500
 CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
 
+# Clock stage script: cts (release 1.1's tree), or cts_gates, which puts the clock gates at
+# their registers and clocks the SRAMs ahead of their registers (doc/flow.rst, Clock gates at
+# their registers). cts_gates is a trial stage: no run of it has been routed.
+CLOCK_STAGE = cts
+
+# cts_gates: each gate gets a copy for every leaf cluster of its registers (CLOCK_SINK_CLUSTER
+# within CLOCK_SINK_DIAMETER_UM), and takes the weakest of CLOCK_GATE_MASTERS whose output slew
+# at SS is at most CLOCK_GATE_SLEW_PS
+CLOCK_GATE_MASTERS = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
+  ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
+CLOCK_GATE_SLEW_PS = 55
+
+# cts_gates: subtrees whose earliest register arrives more than this before the latest register
+# are delayed by CLOCK_DELAY_BUFFER cells, top-down
+CLOCK_BALANCE_WINDOW_PS = 30
+
+# cts_gates: each SRAM's clock pins are clocked this far ahead of the mean arrival of its
+# registers, as instance:ps with the first match taken (doc/flow.rst, SRAM clocks), from a tap
+# (CLOCK_SRAM_TAP, or a copy of the SRAM's gate) on a net of the free clock within
+# SRAM_CLOCK_REACH_UM of the SRAM's clock buffer
+SRAM_CLOCK_OFFSETS  = u_motion.*:20 *:60
+SRAM_CLOCK_REACH_UM = 60
+CLOCK_SRAM_TAP      = BUFx4_ASAP7_75t_L
+
 # Scan chains are reordered by clock leaf after the tree, in bins of this much arrival
 SCAN_ORDER_BIN_PS = 10
 
@@ -164,6 +188,7 @@ export VT_SWAP_VT VT_SWAP_PINS VT_SWAP_MARGIN_PS VT_SWAP_SKIP VT_SWAP_FILL_MASTE
 # Threshold voltages in the final database, which every stage and report after the swap reads
 FINAL_VT = $(ASAP7_USE_VT) $(VT_SWAP_VT)
 
+export CLOCK_GATE_MASTERS CLOCK_GATE_SLEW_PS CLOCK_BALANCE_WINDOW_PS SRAM_CLOCK_OFFSETS SRAM_CLOCK_REACH_UM CLOCK_SRAM_TAP
 export CLOCK_FEED_BUFFER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SRAM_BUFFER CLOCK_TRUNK_LAYERS CLOCK_BALANCE_SINKS \
   CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS CLOCK_SINK_CLUSTER CLOCK_SINK_DIAMETER_UM CLOCK_GATE_CLUSTER \
   CLOCK_GATE_DIAMETER_UM CLOCK_DELAY_BUFFER SCAN_ORDER_BIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT ROUTE_ADJUSTMENT FILL_MASTERS

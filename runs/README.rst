@@ -217,3 +217,30 @@ runs/signoff.csv holds sign-off's reference figures of run full5, the build of r
      - none
      - 0 (router and the kit's DRC deck)
      - 58,397 cells, 60.6%; 203 RVT; ingress stage 40.9 ps below the worst
+   * - clk_a (runs/clock_trials.rst)
+     - trial clock stage cts_gates, full4's placement
+     - clock tree
+     - -24.1
+     - -0.026
+     - +11.2 SS, +3.1 FF
+     -
+     -
+     - 59,588 cells; 286 hold buffers; insertion 310.8 ps, skew 54.4 ps
+   * - clk_c (runs/clock_trials.rst)
+     - cts_gates, SRAM offsets 100 ps (motion 20), full4's placement
+     - global route
+     - -55.1 (clock stage -46.5)
+     - -0.217
+     - +17.1 SS, +3.2 FF
+     - none
+     -
+     - 60,278 cells; 400 hold buffers at the clock stage; skew 44.0 ps at the clock stage
+   * - clk_d (runs/clock_trials.rst)
+     - cts_gates, SRAM offsets 60 ps (motion 20), full4's placement, six threads
+     - global route
+     - -34.6 (clock stage -26.5)
+     - -0.160
+     - +8.3 SS, -14.7 FF
+     - none
+     -
+     - 60,246 cells; 456 hold buffers at the clock stage; insertion 327.4 ps, skew 48.6 ps

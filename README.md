@@ -12,6 +12,7 @@ Release 1.1 is signed off.
 Run full5 is the whole flow built from a clean checkout in an empty build folder (run full4), with the vt swap stage added after the eco stage and every stage after it built again. `make signoff` on it gave **SIGNOFF PASS**: 29 checks pass, and frozen, antenna, levels, faults and record have nothing to judge (no frozen netlist, no antenna rules in the kit, no hardened sub-block, no planted faults, and the run wrote the record).
 `signoff run signoff/pyramid_scaler.toml --release` on the same build, at release commit 976da4f, gave **SIGNOFF PASS** with 30 checks passed, the record check among them.
 One of the project's own checks misses and stands in signoff/pending with its figure after three attempts: the clock tree's skew is 71.4 ps against the tree's own 60 ps target.
+Release 1.2 (clock recovery) was not made: its trial clock stage did not beat run full4 on setup at global route, so it was not routed and release 1.1 stays the release (see Release 1.2).
 
 ## Targets and results
 
@@ -69,7 +70,29 @@ Closed:
 - The north-edge bus analysis by switching power (runs/bus_spacing.rst). The buses carry 6.2% of the data nets' switching power in run full4, and 301 of their nets are among those that carry 80% of it. Double spacing on M6 and M7 for those nets read 1.9% less power at global route but 4.9% more once routed and extracted, with setup 13.5 ps worse before repair, so the rule is not kept.
 
 Open (signoff/pending lists each with its figure and cause):
+- Release 1.2, clock recovery: the trial clock stage `cts_gates` (gates at their registers, SRAMs clocked ahead of their registers) took the clock stage's hold buffers from 2,025 to 456 and the insertion delay from 404 to 318 ps, with 43.6 ps of skew, but read -34.6 ps of setup at global route against run full4's -26.7 ps, so it was not routed in detail, and the workload power, the routed skew and sign-off of the stage are not measured (runs/clock_trials.rst).
 - Clock skew: 71.4 ps at SS against the tree's own 60 ps target. The port registers, which the integrator balances against, are within 31.3 ps of the mean, and sign-off's clock checks pass. Three trials from run full4's placement missed the target; the best, clock gates grouped by 8 within 60 um, read 61.6 ps routed and extracted against run full4's 71.2 ps, and 60.5 ps after the eco stage, with one pin over the slew limit (runs/full4_release.rst).
+
+## Release 1.2
+
+Release 1.2 was to recover insertion delay, skew, hold repair and power from the clock tree, with the RTL frozen, on one clean-checkout build.
+It was not made, and release 1.1 (commit 976da4f) stays the release.
+The trial clock stage `cts_gates` (doc/flow.rst, Clock gates at their registers) was built in five trials from run full4's placement, judged at the clock stage and at global route against run full4 (runs/clock_trials.rst).
+None beat run full4's setup at global route, so none was routed in detail, and the routed figures that a release needs (setup and hold in both modes, the workload power, the clock network's power) were not measured.
+
+| Figure at SS | Release 1.1 (run full4 at the stage; full5 final) | Best trial, clk_d |
+| --- | --- | --- |
+| Insertion delay, mean | 404.1 ps (final) | 317.8 ps at the clock stage, 327.4 ps at global route |
+| Skew | 71.4 ps (final) | 43.6 ps at the clock stage, 48.6 ps at global route |
+| Setup WNS / TNS at the clock stage | -20.4 / -29.2 ps | -26.5 / -31.1 ps |
+| Setup WNS / TNS at global route, after repair | -26.7 / -103.4 ps | -34.6 / -160.0 ps |
+| Setup and hold, final | +2.0 ps, hold +7.2 ps at FF | not routed |
+| Hold buffers at the clock stage | 2,025 | 456 |
+| Cells after global route | 62,468 | 60,246 |
+| Clock network and total power at TT | 4.6 and 99.5 mW (full5, estimate) | not measured |
+
+Both releases' stages are on main: `CLOCK_STAGE=cts` (the default) builds release 1.1's tree, and `make global_route CLOCK_STAGE=cts_gates RUN=NAME` builds the trial from the same placement.
+The stages up to the clock stage are common, and the default clock stage has the same content hash as release 1.1's, so a build folder of release 1.1 stays current.
 
 ## Release 1.1
 
@@ -116,7 +139,7 @@ It runs the model's unit tests, the four-state reset check, `signoff run --only 
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in build/pyramid_scaler/ |
 | `make reports` | placed timing and the project's report scripts |
 | `make flow-ci` | the flow through scan stitching with the CI checks |
-| `make cts`, `make route`, `make eco`, `make vt_swap`, `make final`, `make gds` | clock tree, routing, repair on the extracted routed block, RVT twins in the ingress stage's fan-in, fill and final reports, GDS |
+| `make cts`, `make route`, `make eco`, `make vt_swap`, `make final`, `make gds` | clock tree (`CLOCK_STAGE=cts_gates` for the trial stage), routing, repair on the extracted routed block, RVT twins in the ingress stage's fan-in, fill and final reports, GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, fan-out and stage-balance reports |
 | `make feed-points` | writes the bump pads' feed points on the M9 straps into the sign-off configuration |
 | `make bench-figures` | runs the bench on every case and prints its latency, throughput and search figures |
