@@ -111,7 +111,7 @@ CLOCK_SRAM_BUFFER  = BUFx8_ASAP7_75t_L
 CLOCK_TRUNK_LAYERS = M6 M7
 
 # Targets of the tree at the slow corner, derived in doc/flow.rst (Clock tree)
-CLOCK_INSERTION_MAX_PS = 420
+CLOCK_INSERTION_MAX_PS = 360
 CLOCK_SKEW_MAX_PS      = 60
 
 # Leaf clusters of up to 24 registers within 60 um, and clock gates grouped by up to 16 within
@@ -126,10 +126,10 @@ CLOCK_GATE_DIAMETER_UM    = 120
 CLOCK_BALANCE_SINKS = 500
 CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
 
-# Clock stage script: cts (release 1.1's tree), or cts_gates, which puts the clock gates at
-# their registers and clocks the SRAMs ahead of their registers (doc/flow.rst, Clock gates at
-# their registers). cts_gates is a trial stage: no run of it has been routed.
-CLOCK_STAGE = cts
+# Clock stage script: cts_gates, which puts the clock gates at their registers and clocks the
+# SRAMs ahead of their registers (doc/flow.rst, Clock gates at their registers), or cts, release
+# 1.1's tree
+CLOCK_STAGE = cts_gates
 
 # cts_gates: each gate gets a copy for every leaf cluster of its registers (CLOCK_SINK_CLUSTER
 # within CLOCK_SINK_DIAMETER_UM), and takes the weakest of CLOCK_GATE_MASTERS whose output slew
@@ -148,7 +148,16 @@ CLOCK_BALANCE_WINDOW_PS = 30
 # SRAM_CLOCK_REACH_UM of the SRAM's clock buffer
 SRAM_CLOCK_OFFSETS  = u_motion.*:20 *:60
 SRAM_CLOCK_REACH_UM = 60
-CLOCK_SRAM_TAP      = BUFx4_ASAP7_75t_L
+CLOCK_SRAM_TAP      = BUFx8_ASAP7_75t_L
+
+# cts_gates: no SRAM tap on a net above more than this share of the registers, but the root's.
+# Taps on the top nets of the register tree raised its top buffer's slew from 31 to 44 ps and
+# made one half of the tree 7 ps later than the other (trial clk_d).
+SRAM_TAP_MAX_SHARE = 0.125
+
+# cts_gates: flags of the setup repair after the tree. Its last gasp stays on, because the one
+# path left after the repair in trials clk_a to clk_e ends there (RSZ-0062).
+CLOCK_SETUP_REPAIR_ARGS =
 
 # Scan chains are reordered by clock leaf after the tree, in bins of this much arrival
 SCAN_ORDER_BIN_PS = 10
@@ -188,7 +197,8 @@ export VT_SWAP_VT VT_SWAP_PINS VT_SWAP_MARGIN_PS VT_SWAP_SKIP VT_SWAP_FILL_MASTE
 # Threshold voltages in the final database, which every stage and report after the swap reads
 FINAL_VT = $(ASAP7_USE_VT) $(VT_SWAP_VT)
 
-export CLOCK_GATE_MASTERS CLOCK_GATE_SLEW_PS CLOCK_BALANCE_WINDOW_PS SRAM_CLOCK_OFFSETS SRAM_CLOCK_REACH_UM CLOCK_SRAM_TAP
+export CLOCK_GATE_MASTERS CLOCK_GATE_SLEW_PS CLOCK_BALANCE_WINDOW_PS SRAM_CLOCK_OFFSETS SRAM_CLOCK_REACH_UM CLOCK_SRAM_TAP \
+  CLOCK_SETUP_REPAIR_ARGS SRAM_TAP_MAX_SHARE
 export CLOCK_FEED_BUFFER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SRAM_BUFFER CLOCK_TRUNK_LAYERS CLOCK_BALANCE_SINKS \
   CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS CLOCK_SINK_CLUSTER CLOCK_SINK_DIAMETER_UM CLOCK_GATE_CLUSTER \
   CLOCK_GATE_DIAMETER_UM CLOCK_DELAY_BUFFER SCAN_ORDER_BIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT ROUTE_ADJUSTMENT FILL_MASTERS

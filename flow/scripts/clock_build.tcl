@@ -186,6 +186,21 @@ proc clock_span {inst arrivals} {
   return [list $low $high]
 }
 
+# Count of registers below a clock cell, cached in ::clock_count
+proc registers_below {inst} {
+  set name [$inst getName]
+  if {[dict exists $::clock_count $name]} {
+    return [dict get $::clock_count $name]
+  }
+  lassign [clock_loads $inst] cells registers
+  set count [llength $registers]
+  foreach cell $cells {
+    incr count [registers_below $cell]
+  }
+  dict set ::clock_count $name $count
+  return $count
+}
+
 # ---------------------------------------------------------------- gate sizing
 
 # Give each gate the smallest master of masters (weakest first) whose output slew at the slow
@@ -370,14 +385,24 @@ proc hook_tap {tap input candidate clock_name gate_masters gate_slew name} {
 # Hang each SRAM's two clock pins on a clock buffer of its own beside the pins, fed from a tap
 # cell on a net of the free clock: a clock buffer for an SRAM on the free clock, a copy of its
 # gate for one on a gated clock. The tap sits at the net's pin nearest to the SRAM, within reach
-# um, so that the tree sees one small input. The net is the latest one that still brings the
+# um, so that the tree sees one small input. Nets above more than max_share of the registers are
+# left out, but for the root's own net, which is taken at any distance. The net is the latest one that still brings the
 # SRAM's pins to the mean of its registers less its offset (offsets: instance:ps, first match);
 # delay buffers ahead of the tap make up the rest. srams is a list of {instance clock_net_name}.
-proc hang_srams {block root srams offsets reach buffer_master tap_master gate_masters gate_slew delay_cell report} {
+proc hang_srams {block root srams offsets reach max_share buffer_master tap_master gate_masters gate_slew delay_cell report} {
   set dbu [$block getDbUnitsPerMicron]
   set arrivals [register_arrivals]
+  set ::clock_count {}
+  set total [registers_below $root]
+  set root_net [[$root findITerm Y] getNet]
   set candidates {}
   foreach net [free_clock_nets $root] {
+    # A tap on a net that a large share of the registers hangs from would slow all of them
+    # against the rest; the root's own net slows every register alike
+    set output [$net getFirstOutput]
+    if {$net ne $root_net && [registers_below [$output getInst]] > $max_share * $total} {
+      continue
+    }
     set output [$net getFirstOutput]
     set arrival [slow_arrival [[$output getInst] getName]/[[$output getMTerm] getName]]
     set points {}
@@ -460,7 +485,7 @@ proc hang_srams {block root srams offsets reach buffer_master tap_master gate_ma
           set distance $d
         }
       }
-      if {$best ne "" && $distance <= $reach * $dbu} {
+      if {$best ne "" && ($distance <= $reach * $dbu || $cand_net eq $root_net)} {
         lappend near [list $cand_net $arrival $best $distance]
       }
     }

@@ -92,7 +92,7 @@ report_stage "cts, balanced"
 
 # Hang each SRAM on the free clock, its offset ahead of its registers, then balance again for
 # the loads that the SRAM drivers added
-hang_srams $block $root $srams $::env(SRAM_CLOCK_OFFSETS) $::env(SRAM_CLOCK_REACH_UM) \
+hang_srams $block $root $srams $::env(SRAM_CLOCK_OFFSETS) $::env(SRAM_CLOCK_REACH_UM) $::env(SRAM_TAP_MAX_SHARE) \
   [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)] [[ord::get_db] findMaster $::env(CLOCK_SRAM_TAP)] \
   $::env(CLOCK_GATE_MASTERS) $::env(CLOCK_GATE_SLEW_PS) \
   $::env(CLOCK_DELAY_BUFFER) $reports/sram_clocks.rpt
@@ -123,7 +123,7 @@ report_stage "cts, scan reordered"
 report_hold_classes "clock tree, before repair" $::env(HOLD_MARGIN_PS) $hold_report
 
 # Repair setup at the slow corner and hold at both
-repair_timing -setup -skip_last_gasp
+repair_timing -setup {*}$::env(CLOCK_SETUP_REPAIR_ARGS)
 set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
 puts "hold repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
