@@ -184,7 +184,11 @@ foreach net [dict values $changed] {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+# The incremental route may end with overflow where the new cells sit, since the whole block is
+# routed again in detail from it below and the detailed route's own check stops the stage on any
+# violation. In run full6 the 166 hold buffers at the motion store's inputs and 18 upsized clock
+# leaves stopped it here (GRT-0116) while the detailed route had been clean.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion.rpt
 
 if {[dict size $changed]} {
   # Route the whole block again from its global route, with every signal wire removed. Routing
