@@ -94,10 +94,19 @@ global_route -start_incremental
 # Give a clock leaf whose registers see slow edges a stronger driver. Sign-off holds register
 # clock pins to 60 ps at TT, and these wire-bound edges read about 1.2 times slower at SS, so the
 # leaf is upsized from 65 ps at SS. In run full4 one leaf gathered registers 66 um apart (the
-# engine source clones among the configuration registers) and reached 64.3 ps at TT.
+# engine source clones among the configuration registers) and reached 64.3 ps at TT. A clock
+# gate that drives its registers on one net is such a leaf too, and takes the strongest gate: in
+# run full6, gates sized for 55 ps at SS on placement reached 75.9 ps at TT on 22 register pins
+# once routed.
 set leaf_master BUFx12f_ASAP7_75t_L
+set gate_master ICGx8DC_ASAP7_75t_L
 foreach net [$block getNets] {
-  if {![string match clknet_leaf* [$net getName]]} {
+  set driver [$net getFirstOutput]
+  set gated [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
+  if {!$gated && ![string match clknet_leaf* [$net getName]]} {
+    continue
+  }
+  if {$gated && [[[$driver getInst] getMaster] getName] eq $gate_master} {
     continue
   }
   set worst 0.0
@@ -112,9 +121,10 @@ foreach net [$block getNets] {
       set driver [$iterm getInst]
     }
   }
+  set master [expr {$gated ? $gate_master : $leaf_master}]
   puts [format "eco: clock leaf %s reaches %.1f ps at SS, driver %s from %s to %s" [$net getName] $worst \
-    [$driver getName] [[$driver getMaster] getName] $leaf_master]
-  replace_cell [$driver getName] $leaf_master
+    [$driver getName] [[$driver getMaster] getName] $master]
+  replace_cell [$driver getName] $master
 }
 
 est::set_parasitics_src placement
