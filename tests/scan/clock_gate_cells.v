@@ -1,4 +1,7 @@
-// Clock gate cell model
+// Clock gate cell models
+//
+// Every ICG master that the clock stage may choose has the function of ICGx1: the enable (or
+// the test enable) is latched while the clock is low and gates the clock while it is high.
 
 module ICGx1_ASAP7_75t_L (CLK, ENA, SE, GCLK);
   input CLK;
@@ -14,4 +17,58 @@ module ICGx1_ASAP7_75t_L (CLK, ENA, SE, GCLK);
       enable_latched = ENA | SE;
 
   assign GCLK = CLK & enable_latched;
+endmodule
+
+module ICGx2_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx3_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx4_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx5_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx6p67DC_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
+
+module ICGx8DC_ASAP7_75t_L (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+
+  ICGx1_ASAP7_75t_L gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
 endmodule
