@@ -94,31 +94,17 @@ global_route -start_incremental
 # Give a clock leaf whose registers see slow edges a stronger driver. Sign-off holds register
 # clock pins to 60 ps at TT, and these wire-bound edges read about 1.2 times slower at SS, so the
 # leaf is upsized from 65 ps at SS. In run full4 one leaf gathered registers 66 um apart (the
-# engine source clones among the configuration registers) and reached 64.3 ps at TT. A leaf
-# from 75 ps at SS takes a BUFx24: that leaf read 79.6 ps at SS behind its BUFx8 in run full6,
-# and still 66.1 ps at TT behind a BUFx12f.
-#
-# A clock gate that drives its registers on one net is such a leaf too, and takes the strongest
-# gate. Its edges read only about 1.06 times slower at SS than at TT (run full6: 80.2 against
-# 75.9 ps), so a gate is upsized from 58 ps at SS. In run full6, gates sized for 55 ps at SS on
-# placement reached 75.9 ps at TT once routed.
+# engine source clones among the configuration registers) and reached 64.3 ps at TT.
 set leaf_master BUFx12f_ASAP7_75t_L
-set strong_leaf_master BUFx24_ASAP7_75t_L
-set gate_master ICGx8DC_ASAP7_75t_L
 foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  set gated [expr {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]}]
-  if {!$gated && ![string match clknet_leaf* [$net getName]]} {
-    continue
-  }
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq $gate_master} {
+  if {![string match clknet_leaf* [$net getName]]} {
     continue
   }
   set worst 0.0
   foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
-  if {$worst <= ($gated ? 58.0 : 65.0)} {
+  if {$worst <= 65.0} {
     continue
   }
   foreach iterm [$net getITerms] {
@@ -126,13 +112,9 @@ foreach net [$block getNets] {
       set driver [$iterm getInst]
     }
   }
-  set master [expr {$gated ? $gate_master : ($worst > 75.0 ? $strong_leaf_master : $leaf_master)}]
-  if {[[$driver getMaster] getName] eq $master} {
-    continue
-  }
   puts [format "eco: clock leaf %s reaches %.1f ps at SS, driver %s from %s to %s" [$net getName] $worst \
-    [$driver getName] [[$driver getMaster] getName] $master]
-  replace_cell [$driver getName] $master
+    [$driver getName] [[$driver getMaster] getName] $leaf_master]
+  replace_cell [$driver getName] $leaf_master
 }
 
 est::set_parasitics_src placement
