@@ -234,6 +234,115 @@ a macro's pin edge. Those paths have more than 390 ps of slack. The placement st
 Clock tree
 ----------
 
+``CLOCK_STAGE=cts_gates``, the default since run full6, builds the clock stage
+with ``flow/scripts/cts_gates.tcl``, whose procedures are in ``flow/scripts/clock_build.tcl``.
+``CLOCK_STAGE=cts`` builds release 1.1's tree (Clock tree of release 1.1, below), and its
+clock stage keeps release 1.1's content hash; the eco stage after it differs from release 1.1's
+since commit 0e717cc. The feed buffer under
+the pin and the root buffer at the die centre are the same in both.
+
+The gated path of release 1.1's tree is feed and root, two levels over about 100 gates, the
+gate, and up to four levels below it (the trim engines' gates drive 1,322 registers each). In
+``cts_gates``:
+
+1. Every gate whose registers span more than one leaf cluster (24 registers within 60 um, the
+   tree's own leaf settings) gets a copy for each cluster, with the same clock, enable and test
+   enable, placed at the centre of its cluster. The clusters come from halving the registers
+   across the longer side of their box, in proportion to the number of clusters. On run
+   full4's placement 38 of the 102 gates are cloned, with 161 copies, 263 gates in all; each
+   copy drives 21 to 24 registers. ``reports/clock_gates.rpt`` names every gate and the
+   fan-out of each copy.
+2. The tree builder is given only the root's net (``-clk_nets clock_root``), so it builds the
+   H-trees to the gates and to the ungated registers, and no tree below a gate: below each gate
+   the clock is one net.
+3. Each gate then takes the weakest master of ``CLOCK_GATE_MASTERS`` whose output slew at SS is
+   at most ``CLOCK_GATE_SLEW_PS`` (55 ps). In trial clk_a, ICGx5 gave 63 to 80 ps on 24
+   registers; on one such gate ICGx6p67DC and ICGx8DC gave 57 and 49 ps.
+4. The tree is balanced top-down: a subtree whose earliest register arrives more than
+   ``CLOCK_BALANCE_WINDOW_PS`` (30 ps) before the latest register of the clock gets BUFx4 delay
+   cells ahead of its top cell, while its own latest register stays no later than the clock's
+   latest. A delay shared by a subtree therefore sits as high as it can.
+5. The SRAMs are hung on the tree with their offset (SRAM clocks, below), and the tree is
+   balanced again.
+6. As in release 1.1, the scan chains are reordered by clock leaf, and setup is repaired at SS
+   and hold at both corners with the 8 ps margin. ``reports/sram_slack.rpt`` gives each SRAM's
+   slack before and after that repair.
+
+The trials that led to these settings are in runs/clock_trials.rst. Open: the gates are sized
+on placement, and in run full6 the gate copies of ``u_variance.accumulators[27]`` and of the
+motion store, and the configuration registers' leaf, reached 63 to 76 ps at TT on 22 register
+clock pins once routed, against sign-off's 60 ps (runs/full6_clock.rst). Upsizing them in the
+eco stage broke hold at FF, so the sizing belongs in this stage, with the routed wires' margin.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Release 1.1 clocks each SRAM from a BUFx8 beside its pins, fed from the net above the nearest
+register leaf, so the macro is clocked 22 to 35 ps after the mean of its own registers at SS
+(run full5, runs/clock_trials.rst). For each SRAM the clock stage reports, at SS and FF, the
+read-path setup slack (from its clock pin), the write-side setup slack and the input hold slack
+(to its input pins), and the read-path hold slack. Clocking an SRAM earlier by d moves those
+figures by +d, -d, +d and -d at SS, and by about 0.6 d at FF, where every delay is about 0.6
+times its SS value (run full5: 256 against 434 ps at the SRAM clock pins).
+
+The offset of an SRAM against its registers follows from the three figures of run full5:
+
+- Octave and trim SRAMs: read setup 7 to 22 ps, write setup 347 to 483 ps, input hold at FF
+  -50.8 ps before repair (the class's worst, run full4) and 7 to 12 ps after 2,025 hold
+  buffers, read hold at FF 157 ps or more. The read side binds and the write side has over
+  340 ps, so the clock moves earlier. Input hold at FF needs about 59 ps more (50.8 ps and the
+  8 ps margin), or about 100 ps at SS, which is an offset of about 75 ps from run full5's -25
+  ps. The read hold bounds the move at about 150 ps at FF (250 ps at SS), and the write side at
+  about 340 ps. The stage takes 60 ps (``SRAM_CLOCK_OFFSETS``): in the trials, 60 ps already
+  took the clock stage's hold buffers from 2,025 to 266, and the taps of trial clk_c that
+  reached 86 to 134 ps loaded the top of the tree.
+- Motion store SRAMs: read setup 380 to 390 ps, write setup 17 ps at SS after hold buffers,
+  and -77.9 ps before repair at a 45 ps offset (trial clk_a, read address). The write side
+  binds, so the offset stays at 20 ps.
+
+Each SRAM gets a BUFx8 beside its clock pins, fed from a tap cell (a BUFx8, or for an SRAM on a
+gated clock a copy of its gate, sized like the others) at the pin of a free-clock net nearest to
+the SRAM. A tap on a net that many registers hang from slows them against the rest: in trial
+clk_d four taps on the register tree's first net raised its buffer's slew from 31 to 44 ps and
+made one half of the tree 7 ps later. So the taps take the root's own net, whose load slows every
+register alike, at any distance, or a net above at most an eighth of the registers
+(``SRAM_TAP_MAX_SHARE``) within ``SRAM_CLOCK_REACH_UM`` (60 um). The net is the latest one whose
+arrival brings the SRAM's pins to the mean of its registers less the offset: the stage measures
+the delay from the tap to the pins on the latest net, predicts the others with 0.25 ps for each
+um of tap wire, tries them in order and keeps the first within 10 ps of the target; BUFx4 cells
+ahead of the tap make up an early result. ``reports/sram_clocks.rpt`` lists each SRAM's target,
+its clock, its net and its delay cells. In trial clk_h1 every SRAM took the root's net, with one
+to four delay cells.
+
+Targets
+~~~~~~~
+
+.. table:: Targets of the tree at SS, held by ``make clock-report``
+
+   ======================  ===========  ================================================
+   Figure                  Target       Reason
+   ======================  ===========  ================================================
+   Insertion delay (mean)  360 ps       derate pessimism on paths across the die
+   Skew                    60 ps        port window and hold repair
+   Port registers          47.15 ps     sign-off's port window, at every corner
+   ======================  ===========  ================================================
+
+The gated path is now feed and root (about 100 ps), the H-tree over the gates (three levels to
+17 leaf buffers; the gates' clock pins at 243 to 275 ps in trial clk_a), the gate (37 to 58 ps)
+and one net; the ungated registers have four to five levels and a leaf below the root. Trial
+clk_h1 read 320.5 ps of mean insertion at the clock stage and 332.4 ps at global route. The
+target of 360 ps leaves about 25 ps for the extracted wires, and keeps the 5% derates on the part of the tree that a path
+across the die does not share within 36 ps, against 42 ps at release 1.1's 420 ps. The skew
+target stays 60 ps, for the same two reasons as before (below): it keeps every register within
+the port window when the mean sits near the middle of the spread, and it bounds the hold repair
+on register paths. Trial clk_h1 read 43.6 ps at the clock stage and 49.8 ps at global route,
+with every port register within 23.4 ps of the mean.
+
+Clock tree of release 1.1
+-------------------------
+
+``CLOCK_STAGE=cts`` builds the tree of release 1.1 (runs full4 and full5), described here.
+
 ``core_clk`` enters at the east end of the north edge. ``flow/scripts/cts.tcl`` puts a BUFx12
 under the pin, which drives a route on M6 and M7 to a BUFx8 root buffer at the die centre. The
 port's own driver then sees one small input. In run full2 the port drove that 20 fF route into a
@@ -324,84 +433,6 @@ hold at their inputs, and their clock arrives after the registers that feed them
 earlier would move the same time out of the read paths, which have none to spare. Run full2 put
 5,926 hold buffers in at this stage, and run full4 put in 2,025.
 
-Clock gates at their registers (trial stage)
---------------------------------------------
-
-``CLOCK_STAGE=cts_gates`` replaces the clock stage with ``flow/scripts/cts_gates.tcl``, whose
-procedures are in ``flow/scripts/clock_build.tcl``. It is a trial stage: the default stays
-``cts``, the stage of release 1.1, and no run of ``cts_gates`` has been routed
-(runs/clock_trials.rst).
-
-The gated path of release 1.1's tree is feed and root, two levels over about 100 gates, the
-gate, and up to four levels below it (the trim engines' gates drive 1,322 registers each). In
-``cts_gates``:
-
-1. Every gate whose registers span more than one leaf cluster (24 registers within 60 um, the
-   tree's own leaf settings) gets a copy for each cluster, with the same clock, enable and test
-   enable, placed at the centre of its cluster. The clusters come from halving the registers
-   across the longer side of their box, in proportion to the number of clusters. On run
-   full4's placement 38 of the 102 gates are cloned, with 161 copies, 263 gates in all; each
-   copy drives 21 to 24 registers. ``reports/clock_gates.rpt`` names every gate and the
-   fan-out of each copy.
-2. The tree builder is given only the root's net (``-clk_nets clock_root``), so it builds the
-   H-trees to the gates and to the ungated registers, and no tree below a gate: below each gate
-   the clock is one net.
-3. Each gate then takes the weakest master of ``CLOCK_GATE_MASTERS`` whose output slew at SS is
-   at most ``CLOCK_GATE_SLEW_PS`` (55 ps). In trial clk_a, ICGx5 gave 63 to 80 ps on 24
-   registers; on one such gate ICGx6p67DC and ICGx8DC gave 57 and 49 ps.
-4. The tree is balanced top-down: a subtree whose earliest register arrives more than
-   ``CLOCK_BALANCE_WINDOW_PS`` (30 ps) before the latest register of the clock gets BUFx4 delay
-   cells ahead of its top cell, while its own latest register stays no later than the clock's
-   latest. A delay shared by a subtree therefore sits as high as it can.
-5. The SRAMs are hung on the tree with their offset (below), and the tree is balanced again.
-
-SRAM clocks
-~~~~~~~~~~~
-
-Release 1.1 clocks each SRAM from a BUFx8 beside its pins, fed from the net above the nearest
-register leaf, so the macro is clocked 22 to 35 ps after the mean of its own registers at SS
-(run full5, runs/clock_trials.rst). For each SRAM the stage reports, at SS and FF, the read-path
-setup slack (from its clock pin), the write-side setup slack and the input hold slack (to its
-input pins), and the read-path hold slack (``reports/sram_slack.rpt``, before and after repair).
-Clocking an SRAM earlier by d moves those figures by +d, -d, +d and -d at SS, and by about 0.6 d
-at FF, where every delay is about 0.6 times its SS value (run full5: 256 against 434 ps at the
-SRAM clock pins).
-
-The offset of an SRAM against its registers follows from the three figures of run full5:
-
-- Octave and trim SRAMs: read setup 7 to 22 ps, write setup 347 to 483 ps, input hold at FF
-  -50.8 ps before repair (the class's worst, run full4) and 7 to 12 ps after 2,025 hold
-  buffers, read hold at FF 157 ps or more. The read side binds and the write side has over
-  340 ps, so the clock moves earlier. Input hold at FF needs about 59 ps more (50.8 ps and the
-  8 ps margin), or about 100 ps at SS, which is an offset of about 75 ps from run full5's -25 ps.
-  The read hold bounds the move at about 150 ps at FF (250 ps at SS), and the write side at
-  about 340 ps. The stage takes 60 ps (``SRAM_CLOCK_OFFSETS``), below the 75 ps, because in
-  trial clk_c the taps that reached 86 to 134 ps loaded the top of the tree (runs/clock_trials.rst).
-- Motion store SRAMs: read setup 380 to 390 ps, write setup 17 ps at SS after hold buffers,
-  and -77.9 ps before repair at a 45 ps offset (trial clk_a, read address). The write side
-  binds, so the offset stays at 20 ps.
-
-Each SRAM gets a BUFx8 beside its clock pins, fed from a tap cell (a BUFx4, or for an SRAM on
-a gated clock a copy of its gate) at the pin of a free-clock net nearest to the SRAM, within
-``SRAM_CLOCK_REACH_UM`` (60 um). The net is the latest one whose arrival brings the SRAM's pins
-to the mean of its registers less the offset: the stage measures the delay from the tap to the
-pins on the latest net, predicts the others with 0.25 ps for each um of tap wire, tries them in
-order and keeps the first within 10 ps of the target; BUFx4 cells ahead of the tap make up an
-early result. ``reports/sram_clocks.rpt`` lists each SRAM's target, its clock and its net.
-
-Targets
-~~~~~~~
-
-The trial stage is held by the same ``make clock-report`` targets as release 1.1's tree (420 ps
-insertion, 60 ps skew, the 47.15 ps port window). In trial clk_d the tree read 317.8 ps of
-insertion and 43.6 ps of skew at the clock stage and 327.4 and 48.6 ps at global route, with
-every port register within 21.7 ps of the mean. Its path is feed and root (about 100 ps), the
-H-tree over the gates (three levels to 17 leaf buffers; the gates' clock pins at 243 to 275 ps
-in trial clk_a), the gate (37 to 58 ps) and one net, against four to five levels and a leaf for the ungated registers. With the 5%
-derates on the part of the tree that launch and capture do not share, the 85 ps less of
-insertion gives a path across the die about 8 ps. The targets are not tightened until a routed
-run of the stage has read them.
-
 Routing
 -------
 
@@ -424,7 +455,12 @@ setup margin of 10 ps on top of that, because the whole block is routed again af
 routes move each path's slack by a few picoseconds either way. Hold repair inserts delay buffers
 with the 8 ps margin. Every unchanged cell is locked while the new and resized cells are
 legalized. The changed nets are routed globally, and then every signal wire is removed and the
-whole block is routed again from its global route. If repair changed nothing, the routed
+whole block is routed again from its global route. The incremental global route may end with
+overflow, since the detailed route that follows stops the stage on any violation: in run full6
+it stopped on congestion (GRT-0116) after 166 hold buffers at the motion store's inputs and 18
+upsized macro-tree leaves, and the detailed route then finished with none. The clock-leaf repair
+upsizes any leaf whose name marks it as a tree leaf, so in ``cts_gates`` it also takes the
+leaves that drive clock gates; it does not touch the gates themselves. If repair changed nothing, the routed
 database passes through unchanged. Routing only the changed nets kept every other wire, and the
 router can neither move a kept wire nor reach a pin behind one. In run full3 it stopped twice
 on DRT-1231 at kept nets beside a change, and then three times on the same 103 violations

@@ -7,13 +7,15 @@ the block use M1 to M7, so a top-level route may pass over it only on layers abo
 has one clock, ``core_clk``, at 943 ps, and a synchronous active-low reset, ``core_rst_n``. Ports,
 stream formats and registers are given in the interface specification.
 
-The abstract and timing views committed in ``views/`` are those of run full5, the signed-off
-build of release 1.1 (runs/full5_vt_swap.rst), whose build folder was ``build/pyramid_scaler``.
-Run full5 is run full4 (runs/full4_release.rst) with the vt swap stage added after the eco stage
-and every stage after it built again: its placement, clock tree and wires are run full4's, and
-203 logic cells in the ingress stage's fan-in are RVT twins of run full4's cells. Every figure
-below names the run that it comes from; sign-off read the same clock tree, drop and scan figures
-on both runs.
+The abstract and timing views committed in ``views/`` are those of run full6, the build of the
+flow on main (runs/full6_clock.rst), whose build folder was ``build/pyramid_scaler``. Run full6 is
+the whole flow from a clean checkout, with the clock gates at their registers and the SRAMs
+clocked ahead of their registers; its synthesis, floorplan and placement are those of runs full4
+and full5, and every stage from the clock tree on was built again. Run full6 is not a release:
+its workload power (99.63 mW) is over release 1.1's, and 22 of its register clock pins are over
+sign-off's 60 ps slew at TT. Release 1.1's views are those committed at its commit, 976da4f, and
+the README's Release 1.1 section gives their figures. Every figure below names the run that it
+comes from.
 
 Pins
 ----
@@ -100,13 +102,16 @@ Clock
 
 ``core_clk`` enters at x = 191.772 um on the north edge. A BUFx12 sits under the pin at the top
 of the core, so the pin drives one small input. The BUFx12 drives the feed net on M6 and M7 to a
-BUFx8 root buffer at the die centre, and the feed has no wide-wire rule. The tree below the root
-is built by OpenROAD from BUFx4, BUFx8 and BUFx12 in LVT, with leaves of up to 24 registers
-within 60 um and the clock gates grouped by up to 16 within 120 um. Every branch of 500 or more
-registers behind a clock gate is delayed toward the mean arrival by BUFx4 cells ahead of its gate.
+BUFx8 root buffer at the die centre, and the feed has no wide-wire rule. Below the root, OpenROAD
+builds two H-trees from BUFx4, BUFx8 and BUFx12 in LVT: one to the ungated registers, with
+leaves of up to 24 registers within 60 um, and one to the clock gates, grouped by up to 16
+within 120 um. Each clock gate sits at its registers: a gate whose registers span more than one
+leaf cluster has a copy for each cluster, and each gate drives its 24 registers or fewer on one
+net, sized for 55 ps of slew at SS (doc/flow.rst, Clock tree).
 
-Each SRAM has a BUFx8 of its own beside its clock pins, driven from the net above the register
-leaf nearest to it, so the SRAMs are clocked about one buffer after the registers around them.
+Each SRAM has a BUFx8 of its own beside its clock pins, fed from a tap on the root's net, with
+delay cells, so that the octave and trim SRAMs are clocked about 60 ps and the motion store
+SRAMs about 20 ps ahead of the registers that they talk to (doc/flow.rst, SRAM clocks).
 
 The port budgets count from the mean clock arrival at the block's registers (see `Port timing`_),
 so you balance the top-level clock against that arrival. ``make clock-report`` prints the mean
@@ -114,23 +119,19 @@ insertion delay, the skew and each port register's distance from the mean at SS 
 when the tree misses a target. The minimum and maximum insertion delay from the pin are also arcs
 of the timing views (see `Timing views`_).
 
-.. table:: Clock tree targets and the tree of run full4
+.. table:: Clock tree targets and the tree of run full6
 
    ==================================  ============  =================  =================
-   Figure                              Target (SS)   Run full4, SS      Run full4, FF
+   Figure                              Target (SS)   Run full6, SS      Run full6, FF
    ==================================  ============  =================  =================
-   Mean insertion delay                420 ps        404.1 ps           237.9 ps
-   Skew                                60 ps         71.4 ps (missed)   44.4 ps
-   Port registers from the mean        47.15 ps      31.3 ps            15.7 ps
+   Mean insertion delay                360 ps        298.5 ps           180.2 ps
+   Skew                                60 ps         47.7 ps            40.6 ps
+   Port registers from the mean        47.15 ps      19.0 ps            16.1 ps
    ==================================  ============  =================  =================
 
-The skew misses the tree's own target, so ``make clock-report`` fails on run full4, and
-signoff/pending lists the miss. The skew was 67.6 ps before the eco stage gave two clock leaves
-of the configuration registers a BUFx12f driver, and it is 71.4 ps after, because those leaves
-now arrive about 9 ps before the rest (runs/full4_release.rst, section Clock tree). The port
-registers, which set your clock balance, are inside their window at every corner, and sign-off's
-``clocks`` check passes. The timing views give ``core_clk`` the BUFx12's input capacitance
-(1.42 fF at SS).
+The mean insertion delay is about 106 ps shorter than release 1.1's (404.1 ps at SS in run
+full5), so a top level that was balanced against release 1.1 must be balanced again. The timing
+views give ``core_clk`` the BUFx12's input capacitance (1.42 fF at SS).
 
 Reset
 -----
@@ -287,24 +288,27 @@ Times are in ps and capacitances in fF.
 VDD and VSS appear in the views as plain pins, because ``write_timing_model`` writes no
 ``pg_pin`` groups.
 
-The figures below are from the views of run full5, at the smallest load in the tables and the
+The figures below are from the views of run full6, at the smallest load in the tables and the
 larger of rise and fall. ``make views`` writes the same figures for the layout in hand to
 ``reports/views/figures.rpt`` of the build folder, for the slowest clock-to-output arc at SS, the
 fastest at FF and the largest setup arc.
 
-.. table:: Timing views of run full5 (ps)
+.. table:: Timing views of run full6 (ps)
 
-   ======  =============  =============  ====================  ===================  ==============
-   Corner  Insertion min  Insertion max  ``scan_out[1]``       ``ren0_tuser[3]``    ``in_tvalid``
+   ======  =============  =============  ====================  ===================  ===============
+   Corner  Insertion min  Insertion max  ``scan_out[0]``       ``ren0_tdata[7]``    ``ref_tvalid``
                                          clock-to-output       clock-to-output      setup
-   ======  =============  =============  ====================  ===================  ==============
-   SS      385.4          489.6          608.0                 492.0                49.6
-   TT      277.7          348.4          457.1                 356.9                9.1
-   FF      216.8          271.6          372.0                 278.9                -11.6
-   ======  =============  =============  ====================  ===================  ==============
+   ======  =============  =============  ====================  ===================  ===============
+   SS      230.0          335.0          496.0                 405.9                130.7
+   TT      169.4          255.6          383.7                 292.6                91.8
+   FF      135.5          216.8          322.2                 229.3                74.1
+   ======  =============  =============  ====================  ===================  ===============
 
-The largest setup arc is now ``in_tvalid``'s, since its paths into the ingress stage run on RVT
-cells; in run full4 it was ``core_rst_n``'s (19.9 ps at SS).
+Against run full5 (release 1.1), the insertion arcs are about 155 ps shorter at SS, the
+slowest clock-to-output arc at SS is 112 ps shorter and the fastest at FF 50 ps shorter, and the
+largest setup arc is 81 ps longer at SS: it is now ``ref_tvalid``'s, and in run full5 it was
+``in_tvalid``'s (49.6 ps at SS). The ports keep their budgets, which count from the mean clock
+arrival inside the block; the arcs count from the pin.
 
 Constraints
 ~~~~~~~~~~~
@@ -345,10 +349,10 @@ their own.
    ====================  ==========================================================================
 
 A register report that misses its limit is kept in the views folder, so that you can see what
-missed. In run full5 both reports pass: no watched register drives more than 20 loads, and
-every pipeline stage ends within 60 ps of the worst, the ingress stage 40.9 ps below it since its
-fan-in runs on RVT cells (in run full4, without them, it was 147.9 ps below and ``make views``
-failed on it).
+missed. In run full6 both reports pass: no watched register drives more than 20 loads, and
+every pipeline stage ends within 120 ps of the worst, the ingress stage 106.2 ps below it with
+204 cells of its fan-in on RVT (in run full5 it was 40.9 ps below, and in run full4, without the
+RVT cells, 147.9 ps below, when ``make views`` failed on it).
 
 The slack that the netlist, SPEF and functional SDC give together at SS is written to
 ``reports/views/netlist.rpt`` of the build folder.
@@ -376,7 +380,7 @@ same layout gives each committed file back byte for byte. The run on that line i
 folder's name (``RUN``, ``pyramid_scaler`` by default). Set ``VIEW_RUN`` only when the build
 folder holds a copy of another run's final stage.
 
-The files in ``views/`` are those of run full5. To renew them after a change to the layout, run
+The files in ``views/`` are those of run full6. To renew them after a change to the layout, run
 ``make views`` on the new build and copy the four files from ``build/pyramid_scaler/views`` into
 ``views/``.
 

@@ -244,3 +244,50 @@ runs/signoff.csv holds sign-off's reference figures of run full5, the build of r
      - none
      -
      - 60,246 cells; 456 hold buffers at the clock stage; insertion 327.4 ps, skew 48.6 ps
+   * - clk_e, clk_f, clk_g (runs/clock_trials.rst)
+     - cts_gates variants on full4's placement: gates to ICGx5 with 40 ps SRAM offsets; last
+       gasp; balance window 20 ps
+     - global route
+     - -31.5, -34.6, -32.3
+     - -0.111, -0.160, -0.097
+     - +15.7, +8.3, +16.8 SS
+     - none
+     -
+     - 372, 456, 490 hold buffers at the clock stage
+   * - clk_h1 (runs/clock_trials.rst)
+     - cts_gates of 90ce883 (SRAM taps on the root's net), full4's placement, four threads
+     - global route
+     - -18.3 (clock stage -23.8)
+     - -0.050
+     - +13.1 SS, -4.5 FF
+     - none
+     -
+     - 60,069 cells; 266 hold buffers at the clock stage; insertion 332.4 ps, skew 49.8 ps
+   * - clk_h2 (runs/clock_trials.rst)
+     - clk_h1 with 40 ps SRAM offsets
+     - global route
+     - -32.1 (clock stage -23.8)
+     - -0.148
+     - +16.9 SS, +0.1 FF
+     - none
+     -
+     - 352 hold buffers at the clock stage
+   * - full6 (runs/full6_clock.rst)
+     - clean checkout, 0e717cc (second pass) and 5ab7fd9 (fourth pass); full4's placement
+     - make signoff (SIGNOFF FAIL on clocks: slew at TT)
+     - +5.6
+     - 0
+     - +21.0 SS, +2.2 FF
+     - none
+     - 0 (router and the kit's DRC deck)
+     - 56,084 cells placed; insertion 298.5 ps, skew 47.7 ps; 558 hold buffers; 99.63 mW
+   * - full6, third pass (runs/full6_clock.rst)
+     - 009151d, eco stage with gate and leaf upsizing
+     - views (failed on the stage balance)
+     - +4.1
+     - 0
+     - +21.1 SS, -6.7 FF
+     - none
+     - 0 (router)
+     - ingress stage 129.2 ps below the worst; not signed off
+

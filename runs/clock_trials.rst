@@ -1,17 +1,19 @@
-Clock recovery trials: gates at their registers and early SRAM clocks (not routed)
-==================================================================================
+Clock recovery trials: gates at their registers and early SRAM clocks
+=====================================================================
 
-These trials build the trial clock stage ``cts_gates`` (``CLOCK_STAGE=cts_gates``,
-doc/flow.rst, Clock gates at their registers) on run full4's detailed placement, and take it to
-the clock stage and global route. Each trial ran in its own scratch build folder
-(``RUN=clk_a`` to ``RUN=clk_d``) that holds a copy of the clean-checkout build's databases up
-to ``3_4_detail_place.odb``, whose content is run full4's. Trials clk_a to clk_c ran at eight
-threads, clk_d at six. The figures are at SS with the ``func`` constraints of the flow
-SDC unless a column says otherwise; the clock figures are from ``make clock-report`` on the saved
-database of the stage. They rest on the abstract SRAM models and are estimates.
+These trials build the clock stage ``cts_gates`` (doc/flow.rst, Clock tree) on run full4's
+detailed placement, and take it to the clock stage and global route. Each trial ran in its own
+scratch build folder (``RUN=clk_a`` to ``RUN=clk_h2``) that holds a copy of the clean-checkout
+build's databases up to ``3_4_detail_place.odb``, whose content is run full4's. Trials clk_a to
+clk_c and clk_e ran at eight threads, clk_d at six, and clk_f to clk_h2 at four; clk_d and
+clk_f, whose stages differ only in a repair flag that changed nothing, gave equal figures at
+both stages, so the thread count did not change these stages. The figures are at SS with the
+``func`` constraints of the flow SDC unless a column says otherwise; the clock figures are from
+``make clock-report`` on the saved database of the stage. They rest on the abstract SRAM models
+and are estimates.
 
-No trial beat run full4 on setup at global route, so none was routed in detail and release 1.1
-stays the release (README, Release 1.2).
+Trial clk_h1 was the first to beat run full4 at global route, and its stage (commit 90ce883) is
+the clock stage of run full6 (runs/full6_clock.rst).
 
 Trials
 ------
@@ -67,6 +69,42 @@ Trials
      - 59,758
      - -34.6 / -160.0 (FF hold -14.7 after repair)
      - 317.8 / 43.6; 327.4 / 48.6 at global route
+   * - clk_e
+     - clk_d with gates up to ICGx5 only and SRAM offsets of 40 ps
+     - -24.5 / -30.3
+     - 372
+     - 59,693
+     - -31.5 / -110.8
+     - not read
+   * - clk_f
+     - clk_d with the last gasp of the setup repair after the tree
+     - -26.5 / -31.1 (as clk_d)
+     - 456
+     - 59,758
+     - -34.6 / -160.0 (as clk_d)
+     - not read
+   * - clk_g
+     - clk_f with a balance window of 20 ps
+     - -26.5 / -31.6
+     - 490
+     - 59,810
+     - -32.3 / -97.0
+     - not read
+   * - clk_h1
+     - clk_f with no SRAM tap on a net above more than an eighth of the registers, but the
+       root's own net; BUFx8 taps
+     - -23.8 / -24.3
+     - 266
+     - 59,588
+     - -18.3 / -49.8 (FF hold -4.5 after repair, one endpoint)
+     - 320.5 / 43.6; 332.4 / 49.8 at global route
+   * - clk_h2
+     - clk_h1 with SRAM offsets of 40 ps (20 ps for the motion store)
+     - -23.8 / -24.3
+     - 352
+     - 59,681
+     - -32.1 / -147.6
+     - not read
 
 Trial clk_a's SRAM gates were copied as ICGx1 cells that drove the macro pins directly, and its
 trim SRAMs were clocked 237 ps after the mean (a fault of that trial's stage, fixed in clk_c by
@@ -90,11 +128,17 @@ What the trials show
   that the placement of the two leaves gives it.
 - Earlier SRAM clocks move the read paths as expected: in clk_c, the six SRAMs that reached 86
   to 134 ps of offset gained 56 to 138 ps of read slack over run full5 (run full4's tree). But
-  the taps on the top nets of the tree slowed one half of the register tree, and the balancing
-  then delayed the other half (``clkbuf_1_1_0_clock_root_regs``, 30 ps); the worst path, which
-  runs between the halves, read 20 ps worse than in clk_d.
-  The octave 1 even SRAM, at the west end, found no early net within the 60 um reach and stayed
-  at 7 to 14 ps of offset, with 0.5 to 5 ps of read slack.
+  taps on the top nets of the tree load them: in clk_d, four taps on
+  ``clknet_0_clock_root_regs`` raised that buffer's fan-out from 2 to 6 and its output slew
+  from 30.7 to 43.6 ps (run full4 against clk_d at global route), and the next buffer on the
+  worst path's launch side took 50.3 ps against 42.8 ps. In clk_c the balancing then delayed
+  the other half of the tree (``clkbuf_1_1_0_clock_root_regs``, 30 ps), and the worst path read
+  20 ps worse than in clk_d. Trial clk_h1 taps only the root's own net, whose load slows every
+  register alike, and nets above at most an eighth of the registers; every SRAM then took the
+  root's net with one to four delay cells, and the worst path recovered.
+- Global route spreads more than the clock stage between close settings: clk_h1 and clk_h2
+  read the same at the clock stage (-23.8 / -24.3 ps) and -18.3 against -32.1 ps at global
+  route. The routed run is the judge of clk_h1's margin.
 - The motion store SRAMs have the tight write side: 16.6 ps of write setup at SS in run full5
   (after hold buffers), -77.9 ps before repair in clk_a at a 45 ps offset (the read address
   ``raddr_in[5]``). Their offset stays small (20 ps).
@@ -133,10 +177,12 @@ folder), with the SRAMs clocked ahead of their registers:
    u_trim0.u_store_even       fast       152.5   187.6     35.1    309.2   592.4    11.6    159.9
    u_trim1.u_store_odd        slow       273.6   329.5     56.0     35.8   391.6    63.0    178.7
 
-Next
-----
+Choice
+------
 
-A fourth trial needs three fixes that the figures above justify: taps only on nets below the
-first level of each half of the tree, so that no tap loads a net that half the registers share;
-a reach that follows the SRAM's position (the west end has no early net within 60 um); and the
-worst path's last gate sized or buffered at placement, which no clock change reaches.
+Trial clk_h1 beats run full4 at global route on both figures (-18.3 / -49.8 ps against -26.7 /
+-103.4 ps) and at the clock stage on TNS and hold buffers (-24.3 against -29.2 ps, 266 against
+2,025), and misses its WNS by 3.4 ps on the one path that the clock does not reach (the
+AOI211x1 above). Its settings became the flow's defaults in commit 90ce883 and were routed as
+run full6. The octave 1 even SRAM reached its 60 ps offset in clk_h1 (72.7 ps), with 55.3 ps of
+read slack after the clock stage's repair.

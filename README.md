@@ -4,17 +4,19 @@ The pyramid scaler is a flat ASAP7 hard macro for a video transcoder.
 It takes one stream of stripes from the cluster's stream switch and returns, at four samples a cycle, a three-octave pyramid, two freely scaled renditions and lookahead statistics (8x8 variance at half scale and a 16x16 motion search at quarter scale).
 It runs on one clock, `core_clk`, at 943 ps (1.06 GHz), with ten 1R1W SRAM macros and 58,397 standard cells in a die of 200.88 x 102.624 um, with every signal pin on the north edge.
 
-<img src="doc/images/layout.png" alt="Layout of run full5 by unit" width="640">
+<img src="doc/images/layout.png" alt="Layout of run full6 by unit" width="640">
 
-*Run full5: standard cells coloured by unit, the ten SRAMs along the south edge and the pins on the north edge. Grey cells were added by the flow; taps are light grey.*
+*Run full6 (the build of main, second pass): standard cells coloured by unit, the ten SRAMs along the south edge and the pins on the north edge. Grey cells were added by the flow; taps are light grey.*
 
 Release 1.1 is signed off.
 Run full5 is the whole flow built from a clean checkout in an empty build folder (run full4), with the vt swap stage added after the eco stage and every stage after it built again. `make signoff` on it gave **SIGNOFF PASS**: 29 checks pass, and frozen, antenna, levels, faults and record have nothing to judge (no frozen netlist, no antenna rules in the kit, no hardened sub-block, no planted faults, and the run wrote the record).
 `signoff run signoff/pyramid_scaler.toml --release` on the same build, at release commit 976da4f, gave **SIGNOFF PASS** with 30 checks passed, the record check among them.
-One of the project's own checks misses and stands in signoff/pending with its figure after three attempts: the clock tree's skew is 71.4 ps against the tree's own 60 ps target.
-Release 1.2 (clock recovery) was not made: its trial clock stage did not beat run full4 on setup at global route, so it was not routed and release 1.1 stays the release (see Release 1.2).
+At release, one of the project's own checks missed after three attempts: the clock tree's skew was 71.4 ps against the tree's own 60 ps target. Main's build meets it (run full6, 47.7 ps).
+Release 1.2 (clock recovery) was not made, and release 1.1 stays the release: main's flow, which puts the clock gates at their registers and clocks the SRAMs ahead of them, was built from a clean checkout as run full6 and met setup (+5.6 ps), hold, the skew target (47.7 ps) and the insertion target (298.5 ps), but its workload power is 99.63 mW against release 1.1's 99.55 mW, and sign-off's clock slew check misses at TT (see Release 1.2).
 
 ## Targets and results
+
+This table is release 1.1's. Main's build, run full6, which is not a release, is set against it under Release 1.2.
 
 Figures come from run full5 (runs/full5_vt_swap.rst): the clean-checkout build of run full4 in an empty build folder at eight threads (runs/full4_release.rst), with the vt swap stage and everything after it built again (commits 250c3e8 and 109e8d6, see Release 1.1), and its `make signoff THREADS=8 SIGNOFF_ARGS=--record` run at 50ddf46.
 Runs full4 and full5 share the placement, the clock tree and the wires, so the clock-tree rows hold for both.
@@ -65,34 +67,42 @@ Closed:
 - The flow from synthesis to GDS, rebuilt from a clean checkout (run full4): fixed outline, power grid, scan, placement with fan-out trees, clock tree with its scan reorder, routing, the eco stage on the extracted routed block, the vt swap stage (run full5), fill and GDS.
 - Sign-off of run full5: SIGNOFF PASS at 943 ps in both modes at SS, TT and FF, with DRC, LVS, equivalence, gate-level simulation and the static drop at the bump pads.
 - Stage balance: the vt swap stage puts the 203 logic cells in the ingress stage's fan-in on RVT twins of the same footprint on the routed database, keeping 10 ps of setup slack on every path through them, and the ingress stage now ends 40.9 ps before the worst stage, against the 120 ps limit (147.9 ps in run full4). Setup at SS moved from +2.1 to +2.0 ps (runs/full5_vt_swap.rst).
-- The hand-off views (`make views`) and the committed abstracts in views/, which sign-off's `rebuilt` check compares with every new build.
+- The hand-off views (`make views`) and the committed abstracts in views/, which sign-off's `rebuilt` check compares with every new build. The committed files are run full6's, the build of main; release 1.1's are at its commit.
+- Clock skew on main's build: 47.7 ps at SS against the 60 ps target, with 298.5 ps of insertion against 360 ps (run full6, `make clock-report`). Release 1.1 keeps its 71.4 ps, which missed.
 - Hold by class: the scan reorder took the shift paths under the hold margin at FF from 965 to 59, and the clock tree's hold buffers from 5,926 (run full2) to 2,025.
 - The north-edge bus analysis by switching power (runs/bus_spacing.rst). The buses carry 6.2% of the data nets' switching power in run full4, and 301 of their nets are among those that carry 80% of it. Double spacing on M6 and M7 for those nets read 1.9% less power at global route but 4.9% more once routed and extracted, with setup 13.5 ps worse before repair, so the rule is not kept.
 
 Open (signoff/pending lists each with its figure and cause):
-- Release 1.2, clock recovery: the trial clock stage `cts_gates` (gates at their registers, SRAMs clocked ahead of their registers) took the clock stage's hold buffers from 2,025 to 456 and the insertion delay from 404 to 318 ps, with 43.6 ps of skew, but read -34.6 ps of setup at global route against run full4's -26.7 ps, so it was not routed in detail, and the workload power, the routed skew and sign-off of the stage are not measured (runs/clock_trials.rst).
-- Clock skew: 71.4 ps at SS against the tree's own 60 ps target. The port registers, which the integrator balances against, are within 31.3 ps of the mean, and sign-off's clock checks pass. Three trials from run full4's placement missed the target; the best, clock gates grouped by 8 within 60 um, read 61.6 ps routed and extracted against run full4's 71.2 ps, and 60.5 ps after the eco stage, with one pin over the slew limit (runs/full4_release.rst).
+- Release 1.2, clock recovery (runs/full6_clock.rst). Main's build, run full6, misses two of the release's bars: the workload power at TT is 99.63 mW against release 1.1's 99.55 mW (the clock cells draw 0.27 mW more and the hold buffers 0.25 mW less), and sign-off's `clocks` check finds 22 of 8,824 register clock pins over 60 ps at TT, the worst 75.9 ps behind a clock gate that the clock stage sized on placement. An eco-stage upsizing of the gates (third pass) broke hold at FF and the stage balance and was taken out. signoff/pending lists both.
 
 ## Release 1.2
 
 Release 1.2 was to recover insertion delay, skew, hold repair and power from the clock tree, with the RTL frozen, on one clean-checkout build.
 It was not made, and release 1.1 (commit 976da4f) stays the release.
-The trial clock stage `cts_gates` (doc/flow.rst, Clock gates at their registers) was built in five trials from run full4's placement, judged at the clock stage and at global route against run full4 (runs/clock_trials.rst).
-None beat run full4's setup at global route, so none was routed in detail, and the routed figures that a release needs (setup and hold in both modes, the workload power, the clock network's power) were not measured.
 
-| Figure at SS | Release 1.1 (run full4 at the stage; full5 final) | Best trial, clk_d |
+Five trials of the new clock stage `cts_gates` (doc/flow.rst, Clock tree) did not beat run full4 at global route, and the sixth, clk_h1, did (-18.3 / -49.8 ps against -26.7 / -103.4 ps), so its settings became main's default (runs/clock_trials.rst).
+Run full6 built main from a clean checkout at eight threads, reusing the build folder's synthesis and placement, which are release 1.1's by content (runs/full6_clock.rst).
+Its second pass (commit 0e717cc, the flow that main builds) and the fourth, which rebuilt it from the eco stage at 5ab7fd9, give these figures; sign-off's, at SS unless named:
+
+| Figure | Release 1.1 (run full5) | Run full6 |
 | --- | --- | --- |
-| Insertion delay, mean | 404.1 ps (final) | 317.8 ps at the clock stage, 327.4 ps at global route |
-| Skew | 71.4 ps (final) | 43.6 ps at the clock stage, 48.6 ps at global route |
-| Setup WNS / TNS at the clock stage | -20.4 / -29.2 ps | -26.5 / -31.1 ps |
-| Setup WNS / TNS at global route, after repair | -26.7 / -103.4 ps | -34.6 / -160.0 ps |
-| Setup and hold, final | +2.0 ps, hold +7.2 ps at FF | not routed |
-| Hold buffers at the clock stage | 2,025 | 456 |
-| Cells after global route | 62,468 | 60,246 |
-| Clock network and total power at TT | 4.6 and 99.5 mW (full5, estimate) | not measured |
+| Mean clock insertion | 404.1 ps | 298.5 ps |
+| Skew (`make clock-report`) | 71.4 ps, missed | 47.7 ps, met |
+| Port registers from the mean | 31.3 ps | 19.0 ps |
+| Setup | +2.0 ps | +5.6 ps |
+| Hold at SS, TT, FF | +8.8, +7.2, +7.2 ps | +21.0, +10.0, +2.2 ps |
+| Hold buffers, final (power) | 2,170 (0.280 mW) | 558 (0.033 mW) |
+| Clock network power at TT | 4.61 mW | 4.84 mW |
+| Workload power at TT | 99.55 mW | 99.63 mW, over |
+| Register clock slew at TT | 57.0 ps | 75.9 ps, over 60 ps on 22 pins |
+| Placed cells | 58,397 | 56,084 |
+| Bench: samples a cycle, cycles a block, latency | 4.0, 1,370, 9 | 4.0, 1,370, 9 |
 
-Both releases' stages are on main: `CLOCK_STAGE=cts` (the default) builds release 1.1's tree, and `make global_route CLOCK_STAGE=cts_gates RUN=NAME` builds the trial from the same placement.
-The stages up to the clock stage are common, and the default clock stage has the same content hash as release 1.1's, so a build folder of release 1.1 stays current.
+The die, the pins and the cell ceiling are unchanged.
+The release's bars that run full6 misses are the power, by 0.08 mW, and the clock slew; runs/full6_clock.rst gives the causes.
+
+To rebuild release 1.1, check out 976da4f and follow the steps under Release 1.1.
+To rebuild run full6, run the same steps on main; `CLOCK_STAGE=cts` on main gives release 1.1's clock stage, with the same content hash as release 1.1's, on main's later stages.
 
 ## Release 1.1
 
@@ -139,7 +149,7 @@ It runs the model's unit tests, the four-state reset check, `signoff run --only 
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in build/pyramid_scaler/ |
 | `make reports` | placed timing and the project's report scripts |
 | `make flow-ci` | the flow through scan stitching with the CI checks |
-| `make cts`, `make route`, `make eco`, `make vt_swap`, `make final`, `make gds` | clock tree (`CLOCK_STAGE=cts_gates` for the trial stage), routing, repair on the extracted routed block, RVT twins in the ingress stage's fan-in, fill and final reports, GDS |
+| `make cts`, `make route`, `make eco`, `make vt_swap`, `make final`, `make gds` | clock tree (`CLOCK_STAGE=cts` for release 1.1's), routing, repair on the extracted routed block, RVT twins in the ingress stage's fan-in, fill and final reports, GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, fan-out and stage-balance reports |
 | `make feed-points` | writes the bump pads' feed points on the M9 straps into the sign-off configuration |
 | `make bench-figures` | runs the bench on every case and prints its latency, throughput and search figures |
