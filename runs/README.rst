@@ -5,7 +5,7 @@ Each run that decided something has a short record in this folder.
 The table gives the stage each run reached and its figures at that stage.
 Timing is at the slow corner (SS) with the ``func`` constraints, 5% OCV derates and 30 ps of setup uncertainty, unless the record says otherwise.
 Figures that rest on the abstract SRAM models are estimates.
-runs/signoff.csv holds sign-off's reference figures of run full5, the build of release 1.1, written by ``make signoff SIGNOFF_ARGS=--record``, against which sign-off's ``record`` check holds later runs.
+runs/signoff.csv holds sign-off's reference figures of run full6 (fourth pass), the build of main, written by ``make signoff SIGNOFF_ARGS=--record``, against which sign-off's ``record`` check holds later runs. Release 1.1's, of run full5, are in the file at its commit, 976da4f.
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ Figures come from run full5 (runs/full5_vt_swap.rst): the clean-checkout build o
 Runs full4 and full5 share the placement, the clock tree and the wires, so the clock-tree rows hold for both.
 Timing rows are sign-off's, in both modes at SS, TT and FF with extracted parasitics and 5% OCV.
 Every figure that involves the SRAMs rests on their abstract models and is an estimate.
-runs/signoff.csv holds the run's reference figures for sign-off's `record` check.
+runs/signoff.csv now holds run full6's reference figures for sign-off's `record` check, since main builds run full6; run full5's are in the file at 976da4f.
 
 | Target | Specification | Measured | Status | Source |
 | --- | --- | --- | --- | --- |
@@ -100,6 +100,7 @@ Its second pass (commit 0e717cc, the flow that main builds) and the fourth, whic
 
 The die, the pins and the cell ceiling are unchanged.
 The release's bars that run full6 misses are the power, by 0.08 mW, and the clock slew; runs/full6_clock.rst gives the causes.
+On main's build, `make signoff` runs every step and reads SIGNOFF OPEN with the clock slew listed in signoff/pending (run full6's fourth pass, with the same figures, read FAIL only because its checkout still listed the skew there), and every project check passes.
 
 To rebuild release 1.1, check out 976da4f and follow the steps under Release 1.1.
 To rebuild run full6, run the same steps on main; `CLOCK_STAGE=cts` on main gives release 1.1's clock stage, with the same content hash as release 1.1's, on main's later stages.
