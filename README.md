@@ -100,7 +100,7 @@ Its second pass (commit 0e717cc, the flow that main builds) and the fourth, whic
 
 The die, the pins and the cell ceiling are unchanged.
 The release's bars that run full6 misses are the power, by 0.08 mW, and the clock slew; runs/full6_clock.rst gives the causes.
-On main's build, `make signoff` runs every step and reads SIGNOFF OPEN with the clock slew listed in signoff/pending (run full6's fourth pass, with the same figures, read FAIL only because its checkout still listed the skew there), and every project check passes.
+Run full6's fourth pass read SIGNOFF FAIL on the clock slew alone, because its checkout still listed the old skew row in signoff/pending, and every project check passed; `signoff run --only clocks` on the same build with main's signoff/pending read the slew as open. The whole command was not run again with main's signoff/pending.
 
 To rebuild release 1.1, check out 976da4f and follow the steps under Release 1.1.
 To rebuild run full6, run the same steps on main; `CLOCK_STAGE=cts` on main gives release 1.1's clock stage, with the same content hash as release 1.1's, on main's later stages.
