@@ -80,7 +80,7 @@ Open (signoff/pending lists each with its figure and cause):
 Release 1.2 was to recover insertion delay, skew, hold repair and power from the clock tree, with the RTL frozen, on one clean-checkout build.
 It was not made, and release 1.1 (commit 976da4f) stays the release.
 
-Five trials of the new clock stage `cts_gates` (doc/flow.rst, Clock tree) did not beat run full4 at global route, and the sixth, clk_h1, did (-18.3 / -49.8 ps against -26.7 / -103.4 ps), so its settings became main's default (runs/clock_trials.rst).
+Trials clk_a to clk_g of the new clock stage `cts_gates` (doc/flow.rst, Clock tree) did not beat run full4 at global route or were stopped before it, and clk_h1 did (-18.3 / -49.8 ps against -26.7 / -103.4 ps), so its settings became main's default (runs/clock_trials.rst).
 Run full6 built main from a clean checkout at eight threads, reusing the build folder's synthesis and placement, which are release 1.1's by content (runs/full6_clock.rst).
 Its second pass (commit 0e717cc, the flow that main builds) and the fourth, which rebuilt it from the eco stage at 5ab7fd9, give these figures; sign-off's, at SS unless named:
 
