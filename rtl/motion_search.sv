@@ -139,25 +139,27 @@ module motion_search
   logic [63:0] read_data_odd;
 
   sram_1r1w #(.DEPTH(128)) u_store_even (
-    .clk        (clk),
-    .read_en    (read_even),
-    .read_addr  (read_address_even),
-    .read_data  (read_data_even),
-    .write_en   (write_even),
-    .write_addr (write_address),
-    .write_data (write_data),
-    .write_mask ({64{1'b1}})
+    .clk         (clk),
+    .test_enable (scan_en),
+    .read_en     (read_even),
+    .read_addr   (read_address_even),
+    .read_data   (read_data_even),
+    .write_en    (write_even),
+    .write_addr  (write_address),
+    .write_data  (write_data),
+    .write_mask  ({64{1'b1}})
   );
 
   sram_1r1w #(.DEPTH(128)) u_store_odd (
-    .clk        (clk),
-    .read_en    (read_odd),
-    .read_addr  (read_address_odd),
-    .read_data  (read_data_odd),
-    .write_en   (write_odd),
-    .write_addr (write_address),
-    .write_data (write_data),
-    .write_mask ({64{1'b1}})
+    .clk         (clk),
+    .test_enable (scan_en),
+    .read_en     (read_odd),
+    .read_addr   (read_address_odd),
+    .read_data   (read_data_odd),
+    .write_en    (write_odd),
+    .write_addr  (write_address),
+    .write_data  (write_data),
+    .write_mask  ({64{1'b1}})
   );
 
   // Check that no read meets a write

@@ -7,6 +7,7 @@ module octave_stage
 )(
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   // Beat bus, level 1
   input  logic        beat_valid,
@@ -263,27 +264,29 @@ module octave_stage
     sram_1r1w #(
       .DEPTH (128)
     ) u_store_even (
-      .clk        (clk),
-      .read_en    (read_even),
-      .read_addr  (read_addr_even),
-      .read_data  (read_data_even),
-      .write_en   (store_s3_write[1]),
-      .write_addr (store_s3_addr[1]),
-      .write_data ({5'd0, store_s3_sums[1], 5'd0, store_s3_sums[1]}),
-      .write_mask (store_s3_mask[1])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .read_en     (read_even),
+      .read_addr   (read_addr_even),
+      .read_data   (read_data_even),
+      .write_en    (store_s3_write[1]),
+      .write_addr  (store_s3_addr[1]),
+      .write_data  ({5'd0, store_s3_sums[1], 5'd0, store_s3_sums[1]}),
+      .write_mask  (store_s3_mask[1])
     );
 
     sram_1r1w #(
       .DEPTH (128)
     ) u_store_odd (
-      .clk        (clk),
-      .read_en    (read_odd),
-      .read_addr  (line_addr_odd),
-      .read_data  (read_data_odd),
-      .write_en   (store_s3_write[0]),
-      .write_addr (store_s3_addr[0]),
-      .write_data ({5'd0, store_s3_sums[0], 5'd0, store_s3_sums[0]}),
-      .write_mask (store_s3_mask[0])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .read_en     (read_odd),
+      .read_addr   (line_addr_odd),
+      .read_data   (read_data_odd),
+      .write_en    (store_s3_write[0]),
+      .write_addr  (store_s3_addr[0]),
+      .write_data  ({5'd0, store_s3_sums[0], 5'd0, store_s3_sums[0]}),
+      .write_mask  (store_s3_mask[0])
     );
 
     // Register the horizontal stage
@@ -544,14 +547,15 @@ module octave_stage
     sram_1r1w #(
       .DEPTH (128)
     ) u_store (
-      .clk        (clk),
-      .read_en    (lane0_event && context_reads),
-      .read_addr  (line_addr),
-      .read_data  (read_data),
-      .write_en   (store_s5_write),
-      .write_addr (store_s5_addr),
-      .write_data ({5'd0, store_s5_sums, 5'd0, store_s5_sums}),
-      .write_mask (store_s5_mask)
+      .clk         (clk),
+      .test_enable (scan_en),
+      .read_en     (lane0_event && context_reads),
+      .read_addr   (line_addr),
+      .read_data   (read_data),
+      .write_en    (store_s5_write),
+      .write_addr  (store_s5_addr),
+      .write_data  ({5'd0, store_s5_sums, 5'd0, store_s5_sums}),
+      .write_mask  (store_s5_mask)
     );
 
     // Register the horizontal stage
@@ -813,14 +817,15 @@ module octave_stage
     sram_1r1w #(
       .DEPTH (64)
     ) u_store (
-      .clk        (clk),
-      .read_en    (produce && context_reads),
-      .read_addr  (line_addr),
-      .read_data  (read_data),
-      .write_en   (store_s7_write),
-      .write_addr (store_s7_addr),
-      .write_data ({5'd0, store_s7_sums, 5'd0, store_s7_sums}),
-      .write_mask (store_s7_mask)
+      .clk         (clk),
+      .test_enable (scan_en),
+      .read_en     (produce && context_reads),
+      .read_addr   (line_addr),
+      .read_data   (read_data),
+      .write_en    (store_s7_write),
+      .write_addr  (store_s7_addr),
+      .write_data  ({5'd0, store_s7_sums, 5'd0, store_s7_sums}),
+      .write_mask  (store_s7_mask)
     );
 
     // Register the horizontal stage

@@ -221,6 +221,7 @@ module pyramid_scaler
   ) u_octave1 (
     .clk             (core_clk),
     .rst             (rst_unit[RESET_OCTAVE1]),
+    .scan_en         (scan_en),
     .beat_valid      (beat_valid),
     .beat_virtual    (beat_virtual),
     .beat_data       (beat_data),
@@ -251,6 +252,7 @@ module pyramid_scaler
   ) u_octave2 (
     .clk             (core_clk),
     .rst             (rst_unit[RESET_OCTAVE2]),
+    .scan_en         (scan_en),
     .beat_valid      (1'b0),
     .beat_virtual    (1'b0),
     .beat_data       ('0),
@@ -281,6 +283,7 @@ module pyramid_scaler
   ) u_octave3 (
     .clk             (core_clk),
     .rst             (rst_unit[RESET_OCTAVE3]),
+    .scan_en         (scan_en),
     .beat_valid      (1'b0),
     .beat_virtual    (1'b0),
     .beat_data       ('0),

@@ -462,27 +462,29 @@ module trim_engine
   sram_1r1w #(
     .DEPTH (STORE_WORDS)
   ) u_store_even (
-    .clk        (engine_clk),
-    .read_en    (even_read_en),
-    .read_addr  (even_read_addr),
-    .read_data  (even_read_data),
-    .write_en   (even_write_en),
-    .write_addr (even_write_addr),
-    .write_data (even_write_data),
-    .write_mask (even_write_mask)
+    .clk         (engine_clk),
+    .test_enable (scan_en),
+    .read_en     (even_read_en),
+    .read_addr   (even_read_addr),
+    .read_data   (even_read_data),
+    .write_en    (even_write_en),
+    .write_addr  (even_write_addr),
+    .write_data  (even_write_data),
+    .write_mask  (even_write_mask)
   );
 
   sram_1r1w #(
     .DEPTH (STORE_WORDS)
   ) u_store_odd (
-    .clk        (engine_clk),
-    .read_en    (odd_read_en),
-    .read_addr  (odd_read_addr),
-    .read_data  (odd_read_data),
-    .write_en   (odd_write_en),
-    .write_addr (odd_write_addr),
-    .write_data (odd_write_data),
-    .write_mask (odd_write_mask)
+    .clk         (engine_clk),
+    .test_enable (scan_en),
+    .read_en     (odd_read_en),
+    .read_addr   (odd_read_addr),
+    .read_data   (odd_read_data),
+    .write_en    (odd_write_en),
+    .write_addr  (odd_write_addr),
+    .write_data  (odd_write_data),
+    .write_mask  (odd_write_mask)
   );
 
   // Rendition port
