@@ -37,6 +37,20 @@ proc place_centred {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+# True if a clock gate drives an SRAM clock pin
+proc drives_sram {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Give every clock gate one copy for each leaf cluster of its registers: clusters of at most
 # size registers within diameter um, each copy on the same clock, enable and test enable, and
 # placed at the centre of its cluster. The first cluster keeps the original gate. Writes one
@@ -49,7 +63,7 @@ proc clone_clock_gates {block size diameter report} {
   set copies 0
   set originals {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![drives_sram $inst]} {
       dict set originals [$inst getName] $inst
     }
   }
@@ -110,6 +124,55 @@ proc clone_clock_gates {block size diameter report} {
   close $file
   puts "clock gates: $cloned of [llength $lines] gates cloned, $copies copies added, [llength $gates] gates in all"
   return $gates
+}
+
+# Connect each of sinks (iterms) that has no net to the nearest net driven by a clock buffer
+# that has a sink of the same master name pattern (a gate or a register)
+proc reconnect_dropped_sinks {block sinks} {
+  set dropped {}
+  foreach iterm $sinks {
+    if {[$iterm getNet] eq "NULL"} {
+      lappend dropped $iterm
+    }
+  }
+  foreach iterm $dropped {
+    set kind [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "ICG*" : "SDFH*"}]
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set matches 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [string match $kind [[[$load getInst] getMaster] getName]]} {
+          set matches 1
+          break
+        }
+      }
+      if {!$matches} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no clock leaf net for the dropped sink [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+    puts [format "tree builder dropped %s/%s: connected to %s, %.1f um from its driver" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+  puts "tree builder dropped [llength $dropped] of [llength $sinks] sinks"
 }
 
 # ---------------------------------------------------------------- arrivals
@@ -314,12 +377,12 @@ proc worst_path_slack {direction pins delay scene} {
 
 # One line a SRAM and corner: clock arrival against the mean of its registers, read-path setup
 # slack (from the clock pin), write-side setup slack and input hold slack (to the input pins),
-# and read-path hold slack
+# read-path hold slack, and the setup slack of the read and write gates' enables
 proc report_sram_clocks {title srams file_name} {
   set file [open $file_name a]
   puts $file "# $title"
-  puts $file [format "%-44s %-6s %8s %8s %8s %8s %8s %8s %8s" "# sram" corner clock_ps regs_ps offset_ps \
-    read_ps write_ps in_hold read_hold]
+  puts $file [format "%-44s %-6s %8s %8s %8s %8s %8s %8s %8s %8s %8s" "# sram" corner clock_ps regs_ps offset_ps \
+    read_ps write_ps in_hold read_hold read_ena write_ena]
   set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk]
   set by_name {}
   dict for {pin corners} $latencies {
@@ -333,10 +396,15 @@ proc report_sram_clocks {title srams file_name} {
       set clock [expr {[dict get $arrival core_clk $scene] * 1e12}]
       set values [lmap register $registers {expr {[dict get $by_name $register $scene] * 1e12}}]
       set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      puts $file [format "%-44s %-6s %8.1f %8.1f %8.1f %8s %8s %8s %8s" $name $scene $clock $mean \
+      set enables {}
+      foreach pin {rclk wclk} {
+        set gate [[[[sta::sta_to_db_pin [get_pins $name/$pin]] getNet] getFirstOutput] getInst]
+        lappend enables [worst_path_slack to [get_pins [$gate getName]/ENA] max $scene]
+      }
+      puts $file [format "%-44s %-6s %8.1f %8.1f %8.1f %8s %8s %8s %8s %8s %8s" $name $scene $clock $mean \
         [expr {$mean - $clock}] [worst_path_slack from [get_pins $name/rclk] max $scene] \
         [worst_path_slack to $inputs max $scene] [worst_path_slack to $inputs min $scene] \
-        [worst_path_slack from [get_pins $name/rclk] min $scene]]
+        [worst_path_slack from [get_pins $name/rclk] min $scene] {*}$enables]
     }
   }
   close $file
@@ -349,7 +417,13 @@ proc free_clock_nets {root} {
   while {[llength $frontier]} {
     set inst [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
-    lappend nets [[$inst findITerm Y] getNet]
+    set net [[$inst findITerm Y] getNet]
+
+    # Skip the tree builder's dummy loads, which drive nothing
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend nets $net
     foreach cell [lindex [clock_loads $inst] 0] {
       if {[string match BUF* [[$cell getMaster] getName]]} {
         lappend frontier $cell
@@ -362,7 +436,7 @@ proc free_clock_nets {root} {
 # Join the tap of SRAM name to a candidate net {net arrival point distance}, at the net's pin
 # nearest to the SRAM, size a gate tap, and return the arrival at the SRAM's pins and the delay from
 # the tap's input to them, in ps
-proc hook_tap {tap input candidate clock_name gate_masters gate_slew name} {
+proc hook_tap {tap input candidate clock_name pin_gates gate_masters gate_slew name} {
   lassign $candidate net arrival point distance
   if {[$input getNet] ne "NULL"} {
     $input disconnect
@@ -370,10 +444,12 @@ proc hook_tap {tap input candidate clock_name gate_masters gate_slew name} {
   $input connect $net
   place_centred $tap {*}$point
   estimate_parasitics -placement
+  set sized $pin_gates
   if {$clock_name ne "core_clk"} {
-    size_clock_gates [list $tap] $gate_masters $gate_slew
-    estimate_parasitics -placement
+    lappend sized $tap
   }
+  size_clock_gates $sized $gate_masters $gate_slew
+  estimate_parasitics -placement
   set clock [slow_arrival $name/rclk]
   set delay [expr {$clock - [slow_arrival [$tap getName]/[clock_input $tap]]}]
   if {$delay < 20.0} {
@@ -382,14 +458,15 @@ proc hook_tap {tap input candidate clock_name gate_masters gate_slew name} {
   return [list $clock $delay]
 }
 
-# Hang each SRAM's two clock pins on a clock buffer of its own beside the pins, fed from a tap
-# cell on a net of the free clock: a clock buffer for an SRAM on the free clock, a copy of its
-# gate for one on a gated clock. The tap sits at the net's pin nearest to the SRAM, within reach
-# um, so that the tree sees one small input. Nets above more than max_share of the registers are
-# left out, but for the root's own net, which is taken at any distance. The net is the latest one that still brings the
-# SRAM's pins to the mean of its registers less its offset (offsets: instance:ps, first match);
-# delay buffers ahead of the tap make up the rest. srams is a list of {instance clock_net_name}.
-proc hang_srams {block root srams offsets reach max_share buffer_master tap_master gate_masters gate_slew delay_cell report} {
+# Hang each SRAM's read and write clock gates, placed beside its clock pins, on a tap cell on a
+# net of the free clock: a clock buffer for an SRAM on the free clock, a copy of its gate for one
+# on a gated clock. The tap sits at the net's pin nearest to the SRAM, within reach um, so that
+# the tree sees one small input. Nets above more than max_share of the registers are left out,
+# but for the root's own net, which is taken at any distance. The net is the latest one that
+# still brings the SRAM's pins to the mean of its registers less its offset (offsets:
+# instance:ps, first match), the pin gates' delay included; delay buffers ahead of the tap make
+# up the rest. srams is a list of {instance clock_net_name {read_gate write_gate}}.
+proc hang_srams {block root srams offsets reach max_share tap_master gate_masters gate_slew delay_cell report} {
   set dbu [$block getDbUnitsPerMicron]
   set arrivals [register_arrivals]
   set ::clock_count {}
@@ -416,7 +493,7 @@ proc hang_srams {block root srams offsets reach max_share buffer_master tap_mast
   }
   set lines {}
   foreach entry $srams {
-    lassign $entry inst clock_name
+    lassign $entry inst clock_name pin_gates
     set name [$inst getName]
     set registers [sram_registers $name]
     if {![llength $registers]} {
@@ -436,21 +513,19 @@ proc hang_srams {block root srams offsets reach max_share buffer_master tap_mast
     }
     set target [expr {$mean - $offset}]
 
-    # The SRAM's buffer beside its clock pins
+    # The SRAM's read and write gates beside their clock pins
+    set driver_name [string map {. _} $name]_clock
+    set side -1
+    foreach gate $pin_gates pin {rclk wclk} {
+      set pin_box [[$inst findITerm $pin] getBBox]
+      set master [$gate getMaster]
+      set side [expr {[$inst getOrient] eq "MY" ? 0 : -[$master getWidth]}]
+      $gate setLocation [expr {[$pin_box xCenter] + $side}] [expr {[$pin_box yCenter] - [$master getHeight] / 2}]
+      $gate setPlacementStatus PLACED
+    }
     set pin_box [[$inst findITerm rclk] getBBox]
     set pin_x [$pin_box xCenter]
     set pin_y [$pin_box yCenter]
-    set driver_name [string map {. _} $name]_clock
-    set buffer [odb::dbInst_create $block $buffer_master ${driver_name}_buffer]
-    set net [odb::dbNet_create $block $driver_name]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach pin {rclk wclk} {
-      [$inst findITerm $pin] connect $net
-    }
-    set side [expr {[$inst getOrient] eq "MY" ? 0 : -[$buffer_master getWidth]}]
-    $buffer setLocation [expr {$pin_x + $side}] [expr {$pin_y - [$buffer_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
 
     # The tap: a buffer, or a copy of the SRAM's clock gate
     if {$clock_name eq "core_clk"} {
@@ -469,7 +544,9 @@ proc hang_srams {block root srams offsets reach max_share buffer_master tap_mast
     set tapped [odb::dbNet_create $block ${driver_name}_tapped]
     $tapped setSigType CLOCK
     [$tap findITerm $out_pin] connect $tapped
-    [$buffer findITerm A] connect $tapped
+    foreach gate $pin_gates {
+      [$gate findITerm CLK] connect $tapped
+    }
     set input [$tap findITerm $in_pin]
 
     # Nets within reach, each with its nearest pin and its distance
@@ -497,7 +574,7 @@ proc hang_srams {block root srams offsets reach max_share buffer_master tap_mast
     # other nets with 0.25 ps for each um of tap wire more, and try them in order of prediction
     # from the latest that reaches the target, until one is measured within 10 ps of it
     set near [lsort -real -decreasing -index 1 $near]
-    lassign [hook_tap $tap $input [lindex $near 0] $clock_name $gate_masters $gate_slew $name] clock delay
+    lassign [hook_tap $tap $input [lindex $near 0] $clock_name $pin_gates $gate_masters $gate_slew $name] clock delay
     set base_distance [lindex $near 0 3]
     set predicted {}
     foreach candidate $near {
@@ -512,7 +589,7 @@ proc hang_srams {block root srams offsets reach max_share buffer_master tap_mast
       if {$estimate > $target + 5.0 && $entry ne [lindex $predicted end]} {
         continue
       }
-      lassign [hook_tap $tap $input $candidate $clock_name $gate_masters $gate_slew $name] clock delay
+      lassign [hook_tap $tap $input $candidate $clock_name $pin_gates $gate_masters $gate_slew $name] clock delay
       set chosen $candidate
       if {$clock <= $target + 10.0 || [incr tries] >= 3} {
         break
@@ -532,12 +609,15 @@ proc hang_srams {block root srams offsets reach max_share buffer_master tap_mast
       incr added
     }
     set clock [slow_arrival $name/rclk]
-    lappend lines [format "%-44s %-24s %8.1f %8.1f %8.1f %8.1f %6.1f %3d  %s" $name [[$tap getMaster] getName] $mean \
-      $target $clock $delay [expr {[lindex $chosen 3] / double($dbu)}] $added [[lindex $chosen 0] getName]]
+    set gate_names [lmap gate $pin_gates {string map {_ASAP7_75t_L ""} [[$gate getMaster] getName]}]
+    lappend lines [format "%-44s %-24s %-16s %8.1f %8.1f %8.1f %8.1f %6.1f %3d  %s" $name [[$tap getMaster] getName] \
+      [join $gate_names /] $mean $target $clock $delay [expr {[lindex $chosen 3] / double($dbu)}] $added \
+      [[lindex $chosen 0] getName]]
   }
   set file [open $report w]
   puts $file "# SRAM clocks at the slow corner: target is the mean of the SRAM's registers less its offset ($offsets)"
-  puts $file [format "%-44s %-24s %8s %8s %8s %8s %6s %3s  %s" "# sram" tap regs_ps target_ps clock_ps tap_to_pin reach dly net]
+  puts $file [format "%-44s %-24s %-16s %8s %8s %8s %8s %6s %3s  %s" "# sram" tap read/write regs_ps target_ps clock_ps \
+    tap_to_pin reach dly net]
   puts $file [join $lines \n]
   close $file
   puts [join $lines \n]

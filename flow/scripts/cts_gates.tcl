@@ -7,19 +7,28 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(BUILD_DIR)/reports
 
-# Take the SRAM clock pins off the clock, so that the tree builder makes no macro tree for them.
-# Each SRAM is hung on the register tree again once the tree is built.
+# Take the SRAM clock gates off the clock, so that the tree builder makes no macro tree for them.
+# Each SRAM's read and write gates are hung on the register tree again once the tree is built.
 set srams {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  lappend srams [list $inst [[[$inst findITerm rclk] getNet] getName]]
+  set pin_gates {}
   foreach pin {rclk wclk} {
-    [$inst findITerm $pin] disconnect
+    set driver [[[$inst findITerm $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "the $pin pin of [$inst getName] is not driven by a clock gate"
+    }
+    lappend pin_gates [$driver getInst]
+  }
+  set clock_name [[[[lindex $pin_gates 0] findITerm CLK] getNet] getName]
+  lappend srams [list $inst $clock_name $pin_gates]
+  foreach gate $pin_gates {
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "disconnected the clock pins of [llength $srams] SRAMs"
+puts "disconnected the clock gates of [llength $srams] SRAMs"
 
 # Place the root buffer at the die centre and move every load of core_clk onto its output
 set die [$block getDieArea]
@@ -64,6 +73,12 @@ global_connect
 
 # Build the tree from the root to the gates and to the free registers. Only the root's net is
 # named, so the gates' nets get no tree of their own.
+set clock_sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend clock_sinks $iterm
+  }
+}
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CLOCK_SINK_CLUSTER) \
@@ -71,6 +86,10 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable -re
   -macro_clustering_size $::env(CLOCK_GATE_CLUSTER) \
   -macro_clustering_max_diameter $::env(CLOCK_GATE_DIAMETER_UM) \
   -apply_ndr none -clk_nets clock_root
+
+# Hang a sink that the tree builder left unconnected on the nearest leaf net with sinks of its
+# kind. In trial gate_a the builder dropped one clock gate of 263 (its report counted 262 sinks).
+reconnect_dropped_sinks $block $clock_sinks
 
 # Time the built tree. Port delays follow it once the SDC is read again.
 set ::clock_tree_built 1
@@ -93,7 +112,7 @@ report_stage "cts, balanced"
 # Hang each SRAM on the free clock, its offset ahead of its registers, then balance again for
 # the loads that the SRAM drivers added
 hang_srams $block $root $srams $::env(SRAM_CLOCK_OFFSETS) $::env(SRAM_CLOCK_REACH_UM) $::env(SRAM_TAP_MAX_SHARE) \
-  [[ord::get_db] findMaster $::env(CLOCK_SRAM_BUFFER)] [[ord::get_db] findMaster $::env(CLOCK_SRAM_TAP)] \
+  [[ord::get_db] findMaster $::env(CLOCK_SRAM_TAP)] \
   $::env(CLOCK_GATE_MASTERS) $::env(CLOCK_GATE_SLEW_PS) \
   $::env(CLOCK_DELAY_BUFFER) $reports/sram_clocks.rpt
 global_connect
