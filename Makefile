@@ -110,9 +110,10 @@ feed-points: $(BUILD)/2_2_pdn.odb
 # ---------------------------------------------------------------- placement
 
 PLACE_INPUTS = flow/constraints/flow.sdc flow/scripts/load.tcl flow/scripts/place.tcl
+GLOBAL_PLACE_SETTINGS = $(FLOW_SETTINGS) $(foreach name,GATE_CLONE_LOADS GATE_CLONE_REACH_UM GATE_CLONE_SPAN_UM,$(name)=$($(name)))
 
 $(HASHES)/global_place.sha: FORCE | $(BUILD)/2_3_scan_swap.odb
-	$(call content_hash,$(BUILD)/2_3_scan_swap.odb $(PLACE_INPUTS),$(FLOW_SETTINGS))
+	$(call content_hash,$(BUILD)/2_3_scan_swap.odb $(PLACE_INPUTS),$(GLOBAL_PLACE_SETTINGS))
 
 $(BUILD)/3_1_global_place.odb: $(HASHES)/global_place.sha
 	$(call run_stage,global_place,PLACE_STEP=global,place)

@@ -39,7 +39,7 @@ scratch folder ``build/flowdev``. Every setting is in ``flow/config.mk``.
                                                  pins, taps
    pdn              ``2_2_pdn.odb``              core grid, SRAM grids
    scan swap        ``2_3_scan_swap.odb``        every flop to its SDFH twin
-   global place     ``3_1_global_place.odb``     placement, register clones
+   global place     ``3_1_global_place.odb``     placement, register clones, gate copies
    scan stitch      ``3_2_scan_stitch.odb``      eight chains by location
    repair           ``3_3_repair_design.odb``    input buffers, fanout trees, slew and capacitance
    detail place     ``3_4_detail_place.odb``     setup repair, legalization
@@ -203,6 +203,17 @@ placement. After placement every register named ``phase``, ``coef_sel``, ``line_
 split into groups of at most 23 by location, since scan stitching later adds the next flop's SI
 to each copy. Clock wires are estimated on M5 until the clock tree is built.
 
+Logic gates are then copied to their far loads. Global placement charges a gate nothing for
+where it sits inside its loads' box, so a gate whose loads lie in two places can land with the
+smaller group. In run full6, octave 1's ``first_beat`` inverter and NAND sat beside the line
+stores at x = 18 um with 9 and 22 loads there, while 51 and 26 of their loads were the lane 1
+filter's tap muxes at x = 76 to 98 um; the worst setup path at global route (-18.3 ps) ran from
+``beat_valid`` west to them and back east to the filter. Each gate's loads are cut at their widest
+gaps into groups at most ``GATE_CLONE_SPAN_UM`` (30 um) across, and every group of at least
+``GATE_CLONE_LOADS`` (8) loads whose centre lies more than ``GATE_CLONE_REACH_UM`` (40 um) from the
+gate gets its own copy there, fed from the nearest copy of each of its drivers. A gate with no
+load left near it moves to its first far group instead.
+
 Every data and control input gets a BUFx4 at its pin before repair, so that no port drives
 logic directly and the wire to the port registers has a strong driver. ``core_clk`` feeds the
 clock tree, and ``scan_en`` gets a fanout tree like any other wide net.
@@ -245,16 +256,21 @@ The gated path of release 1.1's tree is feed and root, two levels over about 100
 gate, and up to four levels below it (the trim engines' gates drive 1,322 registers each). In
 ``cts_gates``:
 
-1. Every gate whose registers span more than one leaf cluster (24 registers within 60 um, the
-   tree's own leaf settings) gets a copy for each cluster, with the same clock, enable and test
-   enable, placed at the centre of its cluster. The clusters come from halving the registers
-   across the longer side of their box, in proportion to the number of clusters. On run
-   full4's placement 38 of the 102 gates are cloned, with 161 copies, 263 gates in all; each
-   copy drives 21 to 24 registers. ``reports/clock_gates.rpt`` names every gate and the
-   fan-out of each copy.
+1. Every gate whose registers span more than one cluster (``CLOCK_GATE_COPY_SINKS``, 20
+   registers, within ``CLOCK_GATE_COPY_DIAMETER_UM``, 40 um, half perimeter) gets a copy for
+   each cluster, with the same clock, enable and test enable, placed at the centre of its
+   cluster. The clusters come from halving the registers across the longer side of their box,
+   in proportion to the number of clusters. Run full6 took the tree's own leaf settings (24
+   registers within 60 um) and missed sign-off's clock slew (Clock slew at the registers,
+   below). ``reports/clock_gates.rpt`` names every gate and the fan-out of each copy.
 2. The tree builder is given only the root's net (``-clk_nets clock_root``), so it builds the
    H-trees to the gates and to the ungated registers, and no tree below a gate: below each gate
-   the clock is one net.
+   the clock is one net. The builder can leave a sink unconnected (one gate of 263 in trial
+   gate_a, while its report counted 262 sinks), so the stage hangs any such sink on the nearest
+   leaf net with sinks of its kind and says so in its log. Each leaf of the tree over the gates
+   then takes ``CLOCK_GATE_LEAF_BUFFER`` (BUFx12f): such a leaf drives up to 16 gates over up to
+   120 um, and in run full6 their gates' clock pins read 125 to 183 ps at SS once routed, until
+   the eco stage upsized 17 of the 18 leaves.
 3. Each gate then takes the weakest master of ``CLOCK_GATE_MASTERS`` whose output slew at SS is
    at most ``CLOCK_GATE_SLEW_PS`` (55 ps). In trial clk_a, ICGx5 gave 63 to 80 ps on 24
    registers; on one such gate ICGx6p67DC and ICGx8DC gave 57 and 49 ps.
@@ -268,12 +284,38 @@ gate, and up to four levels below it (the trim engines' gates drive 1,322 regist
    and hold at both corners with the 8 ps margin. ``reports/sram_slack.rpt`` gives each SRAM's
    slack before and after that repair.
 
-The trials that led to these settings are in runs/clock_trials.rst. Open: the gates are sized
-on placement, and in run full6 the gate copies of ``u_variance.accumulators[27]`` and of the
-motion store, and the configuration registers' leaf, reached 63 to 76 ps at TT on 22 register
-clock pins once routed, against sign-off's 60 ps (runs/full6_clock.rst). Upsizing them in the
-eco stage broke hold at FF, so the sizing belongs in this stage, with the routed wires' margin.
+The trials that led to these settings are in runs/clock_trials.rst and
+runs/full7_sram_gating.rst.
 
+Clock slew at the registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds every register clock pin to 60 ps at TT on the routed, extracted block. In run
+full6, 22 pins on three nets missed it (75.9, 66.1 and 63.2 ps), and on each of them the slew
+grew along the wire: the drivers' own output pins read 30 to 37 ps at TT. Run full6's
+databases give these ratios over its 391 gate and register-leaf nets (worst slew at the net's
+loads):
+
+.. table:: Register clock slew in run full6, by parasitics and corner
+
+   ==========================================  ======  =====
+   Ratio                                       Median  Worst
+   ==========================================  ======  =====
+   Global route at SS to placement at SS       1.10    1.61
+   Global route at TT to global route at SS    0.72    0.87
+   Routed at TT to global route at TT          0.94    1.09
+   ==========================================  ======  =====
+
+Placement parasitics, on which the gates are sized, read the worst net (the gate of
+``u_variance.accumulators[27]``) at 51.6 ps against 83.3 ps on the global route, and no gate
+master brought it under 60 ps at TT once routed (ICGx8DC read 69.6 ps on run full6's global
+route). The fix is therefore a shorter, lighter net, not a stronger driver: the gate copies take
+clusters of 20 registers within 40 um instead of the tree's 24 within 60 um. The measure of a
+build is the worst register clock slew at TT on its global route, which must stay under 55 ps
+(60 ps over the worst ratio of 1.09). Within 40 um alone (trial gate_d), two configuration
+gates of 24 registers in boxes of about 18 by 14 um still read 71.9 and 67.9 ps; with 20
+registers (trial gate_g) the worst register clock pin read 52.8 ps at TT on the global route
+(runs/full7_sram_gating.rst).
 SRAM clocks
 ~~~~~~~~~~~
 
@@ -300,9 +342,17 @@ The offset of an SRAM against its registers follows from the three figures of ru
   and -77.9 ps before repair at a 45 ps offset (trial clk_a, read address). The write side
   binds, so the offset stays at 20 ps.
 
-Each SRAM gets a BUFx8 beside its clock pins, fed from a tap cell (a BUFx8, or for an SRAM on a
-gated clock a copy of its gate, sized like the others) at the pin of a free-clock net nearest to
-the SRAM. A tap on a net that many registers hang from slows them against the rest: in trial
+Each SRAM port is clocked through its own ICG in the RTL (``u_read_gate`` and ``u_write_gate``
+in the wrapper), enabled by the port's enable, because the macro's Liberty charges its clock
+power on every edge of ``rclk`` and ``wclk`` whatever the enables (runs/full7_sram_gating.rst).
+The clock stage takes these gates, not the macro pins, off the clock before the tree is built,
+places each beside its pin, sizes it like the other gates, and feeds both from a tap cell (a
+BUFx8, or for an SRAM on a gated clock a copy of its gate) at the pin of a free-clock net nearest
+to the SRAM. The offset is measured at the macro pins, so it holds the gates' delay.
+``reports/sram_slack.rpt`` adds the setup slack of each gate's enable at SS and FF; in trial
+gate_a it was 152 ps or more at SS after repair, so no enable needed an earlier decision in the
+RTL.
+A tap on a net that many registers hang from slows them against the rest: in trial
 clk_d four taps on the register tree's first net raised its buffer's slew from 31 to 44 ps and
 made one half of the tree 7 ps later. So the taps take the root's own net, whose load slows every
 register alike, at any distance, or a net above at most an eighth of the registers

@@ -87,6 +87,11 @@ MIN_CLK_ROUTING_LAYER = M5
 # clone, repair chained nine buffers on window_half in run full1.
 REGISTER_FANOUT    = 24
 REGISTER_FANOUT_NAMES = phase coef_sel line_addr window_half e0_source e1_source
+# Logic gates get a copy beside each group of at least GATE_CLONE_LOADS loads that lies more
+# than GATE_CLONE_REACH_UM from the gate, the groups cut at gaps to at most GATE_CLONE_SPAN_UM
+GATE_CLONE_LOADS    = 8
+GATE_CLONE_REACH_UM = 40
+GATE_CLONE_SPAN_UM  = 30
 FANOUT_TREE_LOADS  = 24
 FANOUT_BUFFER      = BUFx6f_ASAP7_75t_L
 SCAN_CHAINS        = 8
@@ -97,6 +102,7 @@ export CORE_WIDTH_UM CORE_HEIGHT_UM CORE_MARGIN_UM MACRO_CHANNEL_UM MACRO_HALO_U
 export FEED_PADS_VDD FEED_PADS_VSS FEED_PAD_UM FEED_POINT_STEP_UM
 export PIN_LAYER MIN_ROUTING_LAYER MAX_ROUTING_LAYER MAX_SUPPLY_LAYER TAP_DISTANCE_UM
 export PLACE_DENSITY PORT_BUFFER MIN_CLK_ROUTING_LAYER REGISTER_FANOUT REGISTER_FANOUT_NAMES FANOUT_TREE_LOADS FANOUT_BUFFER SCAN_CHAINS
+export GATE_CLONE_LOADS GATE_CLONE_REACH_UM GATE_CLONE_SPAN_UM
 export SLVT_MAX_SHARE STAGE_SPREAD_PS FLOW_DONT_USE
 
 # ---------------------------------------------------------------- clock tree and routing
@@ -131,9 +137,14 @@ CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
 # 1.1's tree
 CLOCK_STAGE = cts_gates
 
-# cts_gates: each gate gets a copy for every leaf cluster of its registers (CLOCK_SINK_CLUSTER
-# within CLOCK_SINK_DIAMETER_UM), and takes the weakest of CLOCK_GATE_MASTERS whose output slew
-# at SS is at most CLOCK_GATE_SLEW_PS
+# cts_gates: each gate gets a copy for every cluster of at most CLOCK_GATE_COPY_SINKS registers
+# within CLOCK_GATE_COPY_DIAMETER_UM, and takes the weakest of CLOCK_GATE_MASTERS whose output
+# slew at SS is at most CLOCK_GATE_SLEW_PS. The copies' clusters are smaller than the tree's
+# leaves, because a gate's net has no buffer below it (doc/flow.rst, Clock slew at the registers).
+# Every leaf of the tree over the gates is a CLOCK_GATE_LEAF_BUFFER (empty: the tree builder's own).
+CLOCK_GATE_COPY_SINKS       = 20
+CLOCK_GATE_COPY_DIAMETER_UM = 40
+CLOCK_GATE_LEAF_BUFFER      = BUFx12f_ASAP7_75t_L
 CLOCK_GATE_MASTERS = ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L \
   ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L
 CLOCK_GATE_SLEW_PS = 55
@@ -197,7 +208,7 @@ export VT_SWAP_VT VT_SWAP_PINS VT_SWAP_MARGIN_PS VT_SWAP_SKIP VT_SWAP_FILL_MASTE
 # Threshold voltages in the final database, which every stage and report after the swap reads
 FINAL_VT = $(ASAP7_USE_VT) $(VT_SWAP_VT)
 
-export CLOCK_GATE_MASTERS CLOCK_GATE_SLEW_PS CLOCK_BALANCE_WINDOW_PS SRAM_CLOCK_OFFSETS SRAM_CLOCK_REACH_UM CLOCK_SRAM_TAP \
+export CLOCK_GATE_MASTERS CLOCK_GATE_SLEW_PS CLOCK_GATE_COPY_SINKS CLOCK_GATE_COPY_DIAMETER_UM CLOCK_GATE_LEAF_BUFFER CLOCK_BALANCE_WINDOW_PS SRAM_CLOCK_OFFSETS SRAM_CLOCK_REACH_UM CLOCK_SRAM_TAP \
   CLOCK_SETUP_REPAIR_ARGS SRAM_TAP_MAX_SHARE
 export CLOCK_FEED_BUFFER CLOCK_ROOT_BUFFER CLOCK_BUFFERS CLOCK_SRAM_BUFFER CLOCK_TRUNK_LAYERS CLOCK_BALANCE_SINKS \
   CLOCK_INSERTION_MAX_PS CLOCK_SKEW_MAX_PS CLOCK_SINK_CLUSTER CLOCK_SINK_DIAMETER_UM CLOCK_GATE_CLUSTER \

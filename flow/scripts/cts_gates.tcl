@@ -67,7 +67,7 @@ global_connect
 # Clock gates at their registers. Every gate whose registers span more than one leaf cluster
 # gets a copy for each cluster, placed at the cluster, so that below each gate the tree is one
 # net and the tree over the gates does the balancing.
-set gates [clone_clock_gates $block $::env(CLOCK_SINK_CLUSTER) $::env(CLOCK_SINK_DIAMETER_UM) \
+set gates [clone_clock_gates $block $::env(CLOCK_GATE_COPY_SINKS) $::env(CLOCK_GATE_COPY_DIAMETER_UM) \
   $reports/clock_gates.rpt]
 global_connect
 
@@ -90,6 +90,27 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -sink_clustering_enable -re
 # Hang a sink that the tree builder left unconnected on the nearest leaf net with sinks of its
 # kind. In trial gate_a the builder dropped one clock gate of 263 (its report counted 262 sinks).
 reconnect_dropped_sinks $block $clock_sinks
+
+# Give each leaf of the tree over the gates a strong driver. Such a leaf drives up to 16 gates
+# over up to 120 um, and in run full6 the gates' clock pins read 125 to 183 ps at SS once routed,
+# until the eco stage upsized 17 of the 18 leaves.
+set gate_leaves 0
+foreach inst [$block getInsts] {
+  if {$::env(CLOCK_GATE_LEAF_BUFFER) eq "" || ![string match clkbuf_leaf* [$inst getName]]} {
+    continue
+  }
+  set feeds_gate 0
+  foreach cell [lindex [clock_loads $inst] 0] {
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set feeds_gate 1
+    }
+  }
+  if {$feeds_gate} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_LEAF_BUFFER)]
+    incr gate_leaves
+  }
+}
+puts "leaves of the tree over the gates on $::env(CLOCK_GATE_LEAF_BUFFER): $gate_leaves"
 
 # Time the built tree. Port delays follow it once the SDC is read again.
 set ::clock_tree_built 1

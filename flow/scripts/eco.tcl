@@ -112,6 +112,10 @@ foreach net [$block getNets] {
       set driver [$iterm getInst]
     }
   }
+  if {[[$driver getMaster] getName] eq $leaf_master} {
+    puts [format "eco: clock leaf %s reaches %.1f ps at SS on %s already" [$net getName] $worst $leaf_master]
+    continue
+  }
   puts [format "eco: clock leaf %s reaches %.1f ps at SS, driver %s from %s to %s" [$net getName] $worst \
     [$driver getName] [[$driver getMaster] getName] $leaf_master]
   replace_cell [$driver getName] $leaf_master

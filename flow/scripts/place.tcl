@@ -29,6 +29,30 @@ proc split_loads {loads limit} {
                  [split_loads [lrange $sorted $half end] $limit]]
 }
 
+# Split loads into groups of at most the span across, cutting at the widest gap along the
+# longer side
+proc split_gaps {loads span} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($spread_x, $spread_y) <= $span} {
+    return [list $loads]
+  }
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted $index-1 $axis]}]
+    if {$gap > $widest} {
+      set cut $index
+      set widest $gap
+    }
+  }
+  return [concat [split_gaps [lrange $sorted 0 $cut-1] $span] [split_gaps [lrange $sorted $cut end] $span]]
+}
+
 if {$step eq "global"} {
   # Take out the buffer chains that ABC strings on wide nets, so that repair can build trees
   # from the placement instead
@@ -94,6 +118,138 @@ if {$step eq "global"} {
     }
   }
   puts "added $clones register clones"
+
+  # Give every far group of a logic gate's loads its own copy of the gate, at the group. A gate
+  # anywhere inside its loads' box costs global placement the same wirelength, so a gate whose
+  # loads sit in two places can land with the smaller one. Run full6's first_beat gate in octave 1
+  # sat at the line stores, 70 um from the lane 1 filter it feeds, and its worst setup path
+  # crossed the die three times.
+  set reach [expr {round($::env(GATE_CLONE_REACH_UM) * $dbu)}]
+  set span [expr {round($::env(GATE_CLONE_SPAN_UM) * $dbu)}]
+  set gate_clones {}
+  set cloned_gates 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master getType] ne "CORE" || [regexp {^(SDF|DFF|ASYNC|DHL|DLL|ICG|TIE)} $master_name]} {
+      continue
+    }
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $outputs] != 1} {
+      continue
+    }
+    set output_pin [[[lindex $outputs 0] getMTerm] getName]
+    set output [[lindex $outputs 0] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set clock 0
+    foreach iterm [$output getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK GCLK rclk wclk}} {
+        set clock 1
+      }
+      if {[$iterm isInputSignal]} {
+        set box [[$iterm getInst] getBBox]
+        lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$clock || [llength $loads] < $::env(GATE_CLONE_LOADS)} {
+      continue
+    }
+
+    # Find the groups of at least GATE_CLONE_LOADS loads beyond the reach
+    lassign [$inst getLocation] x0 y0
+    set far {}
+    set near 0
+    foreach group [split_gaps $loads $span] {
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      if {[llength $group] >= $::env(GATE_CLONE_LOADS) && abs($x - $x0) + abs($y - $y0) > $reach} {
+        lappend far [list $group $x $y]
+      } else {
+        incr near [llength $group]
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+
+    # Move the gate to its first far group if no load is left near it
+    set name [$inst getName]
+    set copies [list [list $inst $output]]
+    if {!$near} {
+      lassign [lindex $far 0] group x y
+      $inst setLocation $x $y
+      set far [lrange $far 1 end]
+    }
+    set index 0
+    foreach entry $far {
+      lassign $entry group x y
+      incr index
+      set clone [odb::dbInst_create $block $master "${name}_clone$index"]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set net [odb::dbNet_create $block "[$output getName]_clone$index"]
+      [$clone findITerm $output_pin] connect $net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      lappend copies [list $clone $net]
+    }
+    dict set gate_clones $name $copies
+    incr cloned_gates
+  }
+
+  # Feed each copy from the nearest copy of each of its drivers
+  dict for {name copies} $gate_clones {
+    foreach copy [lrange $copies 1 end] {
+      set clone [lindex $copy 0]
+      lassign [$clone getLocation] x0 y0
+      foreach iterm [$clone getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![dict exists $gate_clones [[$driver getInst] getName]]} {
+          continue
+        }
+        set best ""
+        set best_distance -1
+        foreach source [dict get $gate_clones [[$driver getInst] getName]] {
+          lassign [[lindex $source 0] getLocation] x y
+          set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+          if {$best_distance < 0 || $distance < $best_distance} {
+            set best [lindex $source 1]
+            set best_distance $distance
+          }
+        }
+        if {$best ne [$iterm getNet]} {
+          $iterm disconnect
+          $iterm connect $best
+        }
+      }
+    }
+  }
+  puts "added [expr {[llength [concat {*}[dict values $gate_clones]]] - $cloned_gates}] gate copies for $cloned_gates gates"
   global_connect
   write_db $::env(BUILD_DIR)/3_1_global_place.odb
 } else {
