@@ -2,15 +2,15 @@ name,figure,value
 pyramid_scaler,bench_ingress_samples_per_cycle,4
 pyramid_scaler,bench_rendition_latency_cycles,9
 pyramid_scaler,bench_search_cycles_per_block,1370
-pyramid_scaler,cell_area_um2,8675.52
+pyramid_scaler,cell_area_um2,8673.45
 pyramid_scaler,core_area_um2,19317.9
 pyramid_scaler,die_area_um2,20615.1
 pyramid_scaler,excepted_endpoints,0
 pyramid_scaler,exceptions,2
-pyramid_scaler,hold_slack_ns,0.002224
+pyramid_scaler,hold_slack_ns,0.005988
 pyramid_scaler,period_ns,0.943
-pyramid_scaler,power_mw,99.6298
-pyramid_scaler,setup_slack_ns,0.005603
-pyramid_scaler,synth_cells,55562
-pyramid_scaler,timed_endpoints,38580
-pyramid_scaler,wire_length_um,338435
+pyramid_scaler,power_mw,60.1273
+pyramid_scaler,setup_slack_ns,0.011014
+pyramid_scaler,synth_cells,55572
+pyramid_scaler,timed_endpoints,38790
+pyramid_scaler,wire_length_um,339771
