@@ -7,15 +7,11 @@ the block use M1 to M7, so a top-level route may pass over it only on layers abo
 has one clock, ``core_clk``, at 943 ps, and a synchronous active-low reset, ``core_rst_n``. Ports,
 stream formats and registers are given in the interface specification.
 
-The abstract and timing views committed in ``views/`` are those of run full6, the build of the
-flow on main (runs/full6_clock.rst), whose build folder was ``build/pyramid_scaler``. Run full6 is
-the whole flow from a clean checkout, with the clock gates at their registers and the SRAMs
-clocked ahead of their registers; its synthesis, floorplan and placement are those of runs full4
-and full5, and every stage from the clock tree on was built again. Run full6 is not a release:
-its workload power (99.63 mW) is over release 1.1's, and 22 of its register clock pins are over
-sign-off's 60 ps slew at TT. Release 1.1's views are those committed at its commit, 976da4f, and
-the README's Release 1.1 section gives their figures. Every figure below names the run that it
-comes from.
+The abstract and timing views committed in ``views/`` are those of run full7, release 1.2
+(runs/full7_sram_gating.rst), whose build folder was ``build/pyramid_scaler``. Run full7 is the
+whole flow from a clean checkout, with each SRAM port clocked through its own gate, the clock
+gates at their registers and the SRAMs clocked ahead of their registers. Release 1.1's views are
+those committed at its commit, 976da4f. Every figure below names the run that it comes from.
 
 Pins
 ----
@@ -84,18 +80,18 @@ differs, change the pad settings, run ``make feed-points`` and then
 ``signoff run signoff/pyramid_scaler.toml --only ir``, because the drop below holds only for
 these pads.
 
-.. table:: Static drop and power of run full4 (estimates on the abstract SRAMs)
+.. table:: Static drop and power of run full7 (estimates on the abstract SRAMs)
 
    =======================  ===========================  ==================
-   Figure                   Run full4                    Limit
+   Figure                   Run full7                    Limit
    =======================  ===========================  ==================
-   Static drop, VDD         1.68% (11.8 mV)              3% of 0.7 V
-   Static drop, VSS         1.51% (10.6 mV)              3% of 0.7 V
-   Power on the workload    99.6 mW at TT                recorded
+   Static drop, worst rail  1.33% (9.3 mV)               3% of 0.7 V
+   Power on the workload    60.1 mW at TT                recorded
    =======================  ===========================  ==================
 
-The ten SRAMs stand in a strip along the south edge and draw about three quarters of the
-power, so the worst drop is at a macro between two pads of the south row. Keep those pads.
+The ten SRAMs stand in a strip along the south edge and draw about two thirds of the power,
+2 mW a macro of it added by sign-off, so the worst drop is at a macro between two pads of the
+south row. Keep those pads.
 
 Clock
 -----
@@ -105,13 +101,16 @@ of the core, so the pin drives one small input. The BUFx12 drives the feed net o
 BUFx8 root buffer at the die centre, and the feed has no wide-wire rule. Below the root, OpenROAD
 builds two H-trees from BUFx4, BUFx8 and BUFx12 in LVT: one to the ungated registers, with
 leaves of up to 24 registers within 60 um, and one to the clock gates, grouped by up to 16
-within 120 um. Each clock gate sits at its registers: a gate whose registers span more than one
-leaf cluster has a copy for each cluster, and each gate drives its 24 registers or fewer on one
-net, sized for 55 ps of slew at SS (doc/flow.rst, Clock tree).
+within 120 um, whose leaves are BUFx12f. Each clock gate sits at its registers: a gate whose
+registers span more than one cluster of 20 within 40 um has a copy for each cluster, and each
+gate drives its 20 registers or fewer on one net, sized for 55 ps of slew at SS (doc/flow.rst,
+Clock tree).
 
-Each SRAM has a BUFx8 of its own beside its clock pins, fed from a tap on the root's net, with
-delay cells, so that the octave and trim SRAMs are clocked about 60 ps and the motion store
-SRAMs about 20 ps ahead of the registers that they talk to (doc/flow.rst, SRAM clocks).
+Each SRAM port is clocked by its own clock gate beside its clock pin, enabled by the port's
+read or write enable, so that the macro sees a clock edge only on the cycles that use the port.
+Both gates of an SRAM are fed from a tap on the root's net, with delay cells, so that the octave
+and trim SRAMs are clocked about 60 ps and the motion store SRAMs about 20 ps ahead of the
+registers that they talk to (doc/flow.rst, SRAM clocks).
 
 The port budgets count from the mean clock arrival at the block's registers (see `Port timing`_),
 so you balance the top-level clock against that arrival. ``make clock-report`` prints the mean
@@ -119,17 +118,17 @@ insertion delay, the skew and each port register's distance from the mean at SS 
 when the tree misses a target. The minimum and maximum insertion delay from the pin are also arcs
 of the timing views (see `Timing views`_).
 
-.. table:: Clock tree targets and the tree of run full6
+.. table:: Clock tree targets and the tree of run full7
 
    ==================================  ============  =================  =================
-   Figure                              Target (SS)   Run full6, SS      Run full6, FF
+   Figure                              Target (SS)   Run full7, SS      Run full7, FF
    ==================================  ============  =================  =================
-   Mean insertion delay                360 ps        298.5 ps           180.2 ps
-   Skew                                60 ps         47.7 ps            40.6 ps
-   Port registers from the mean        47.15 ps      19.0 ps            16.1 ps
+   Mean insertion delay                360 ps        303.1 ps           184.0 ps
+   Skew                                60 ps         53.5 ps            45.5 ps
+   Port registers from the mean        47.15 ps      26.6 ps            20.8 ps
    ==================================  ============  =================  =================
 
-The mean insertion delay is about 106 ps shorter than release 1.1's (404.1 ps at SS in run
+The mean insertion delay is about 101 ps shorter than release 1.1's (404.1 ps at SS in run
 full5), so a top level that was balanced against release 1.1 must be balanced again. The timing
 views give ``core_clk`` the BUFx12's input capacitance (1.42 fF at SS).
 
@@ -288,27 +287,24 @@ Times are in ps and capacitances in fF.
 VDD and VSS appear in the views as plain pins, because ``write_timing_model`` writes no
 ``pg_pin`` groups.
 
-The figures below are from the views of run full6, at the smallest load in the tables and the
+The figures below are from the views of run full7, at the smallest load in the tables and the
 larger of rise and fall. ``make views`` writes the same figures for the layout in hand to
 ``reports/views/figures.rpt`` of the build folder, for the slowest clock-to-output arc at SS, the
 fastest at FF and the largest setup arc.
 
-.. table:: Timing views of run full6 (ps)
+.. table:: Timing views of run full7 (ps)
 
    ======  =============  =============  ====================  ===================  ===============
-   Corner  Insertion min  Insertion max  ``scan_out[0]``       ``ren0_tdata[7]``    ``ref_tvalid``
+   Corner  Insertion min  Insertion max  ``scan_out[4]``       ``ren0_tuser[0]``    ``in_tuser[0]``
                                          clock-to-output       clock-to-output      setup
    ======  =============  =============  ====================  ===================  ===============
-   SS      230.0          335.0          496.0                 405.9                130.7
-   TT      169.4          255.6          383.7                 292.6                91.8
-   FF      135.5          216.8          322.2                 229.3                74.1
+   SS      204.4          348.5          530.8                 392.8                159.6
+   TT      151.6          266.9          389.7                 282.9                92.8
+   FF      121.3          221.9          313.3                 221.4                59.3
    ======  =============  =============  ====================  ===================  ===============
 
-Against run full5 (release 1.1), the insertion arcs are about 155 ps shorter at SS, the
-slowest clock-to-output arc at SS is 112 ps shorter and the fastest at FF 50 ps shorter, and the
-largest setup arc is 81 ps longer at SS: it is now ``ref_tvalid``'s, and in run full5 it was
-``in_tvalid``'s (49.6 ps at SS). The ports keep their budgets, which count from the mean clock
-arrival inside the block; the arcs count from the pin.
+The ports keep their budgets, which count from the mean clock arrival inside the block; the arcs
+count from the pin.
 
 Constraints
 ~~~~~~~~~~~
@@ -349,9 +345,9 @@ their own.
    ====================  ==========================================================================
 
 A register report that misses its limit is kept in the views folder, so that you can see what
-missed. In run full6 both reports pass: no watched register drives more than 20 loads, and
-every pipeline stage ends within 120 ps of the worst, the ingress stage 106.2 ps below it with
-204 cells of its fan-in on RVT (in run full5 it was 40.9 ps below, and in run full4, without the
+missed. In run full7 both reports pass: no watched register drives more than 24 loads, and
+every pipeline stage ends within 120 ps of the worst, the ingress stage 101.8 ps below it with
+224 cells of its fan-in on RVT (in run full5 it was 40.9 ps below, and in run full4, without the
 RVT cells, 147.9 ps below, when ``make views`` failed on it).
 
 The slack that the netlist, SPEF and functional SDC give together at SS is written to
@@ -380,7 +376,7 @@ same layout gives each committed file back byte for byte. The run on that line i
 folder's name (``RUN``, ``pyramid_scaler`` by default). Set ``VIEW_RUN`` only when the build
 folder holds a copy of another run's final stage.
 
-The files in ``views/`` are those of run full6. To renew them after a change to the layout, run
+The files in ``views/`` are those of run full7. To renew them after a change to the layout, run
 ``make views`` on the new build and copy the four files from ``build/pyramid_scaler/views`` into
 ``views/``.
 
@@ -414,8 +410,8 @@ table below rests on these models, so every figure that depends on the SRAMs is 
    Timing views              every arc through an SRAM, as the second line of each Liberty file
                              says
    Power and drop            each SRAM's Liberty energy (1.345 pJ for every clock edge on each of
-                             its two clock pins) plus 2 mW that sign-off adds, against a grid
-                             sized for 8 mW a macro
+                             its two clock pins, which are gated by the port enables) plus 2 mW
+                             that sign-off adds, against a grid sized for 8 mW a macro
    Simulation                the bench and the gate-level runs use the behavioural models in
                              ``tb/models/``
    ========================  ====================================================================

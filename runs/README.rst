@@ -5,7 +5,7 @@ Each run that decided something has a short record in this folder.
 The table gives the stage each run reached and its figures at that stage.
 Timing is at the slow corner (SS) with the ``func`` constraints, 5% OCV derates and 30 ps of setup uncertainty, unless the record says otherwise.
 Figures that rest on the abstract SRAM models are estimates.
-runs/signoff.csv holds sign-off's reference figures of run full6 (fourth pass), the build of main, written by ``make signoff SIGNOFF_ARGS=--record``, against which sign-off's ``record`` check holds later runs. Release 1.1's, of run full5, are in the file at its commit, 976da4f.
+runs/signoff.csv holds sign-off's reference figures of run full7 (release 1.2), written by ``make signoff SIGNOFF_ARGS=--record``, against which sign-off's ``record`` check holds later runs. Release 1.1's, of run full5, are in the file at its commit, 976da4f, and run full6's at a166e3d.
 
 .. list-table::
    :header-rows: 1
@@ -290,4 +290,66 @@ runs/signoff.csv holds sign-off's reference figures of run full6 (fourth pass), 
      - none
      - 0 (router)
      - ingress stage 129.2 ps below the worst; not signed off
-
+   * - gate_a (runs/full7_sram_gating.rst)
+     - 8f31edd and 7a2f6c5, gated SRAM clocks, gate copies of 24 in 60 um
+     - global route
+     - -11.3 (clock stage -8.6)
+     - -0.049
+     - +11.7 SS, +0.1 FF
+     - none
+     -
+     - 507 hold buffers at the clock stage; register clock slew 71.4 ps at TT
+   * - gate_b, gate_c (runs/full7_sram_gating.rst)
+     - gate_a with the placement's gate copies; gate_c also copies of 24 in 40 um
+     - clock stage
+     - -0.1 and -0.8
+     - 0.000 and -0.001
+     - +1.6 and +3.3 FF
+     -
+     -
+     - stopped at the end of the clock stage (script edited during the run)
+   * - gate_d (runs/full7_sram_gating.rst)
+     - gate_c with BUFx12f leaves over the gates
+     - global route
+     - -5.2 (clock stage +0.2)
+     - -0.030
+     - +13.1 SS, +0.5 FF
+     - none
+     -
+     - 339 hold buffers at the clock stage; register clock slew 71.9 ps at TT
+   * - gate_e (runs/full7_sram_gating.rst)
+     - gate_d with gate copies of 16 in 40 um
+     - global route
+     - -15.8 (clock stage +1.4)
+     - -0.254
+     - +21.2 SS, +6.5 FF
+     - none
+     -
+     - 407 gates; register clock slew 51.3 ps at TT
+   * - gate_f (runs/full7_sram_gating.rst)
+     - gate_e with the tree builder's leaves over the gates
+     - global route
+     - -6.2 (clock stage -1.4)
+     - -0.055
+     - +18.9 SS, +4.4 FF
+     - none
+     -
+     - 304 hold buffers at the clock stage; register clock slew 53.2 ps at TT
+   * - gate_g (runs/full7_sram_gating.rst)
+     - gate_d with gate copies of 20 in 40 um (main's default from 4b8fe93)
+     - global route
+     - -6.2 (clock stage -1.5)
+     - -0.038
+     - +19.1 SS, +5.4 FF
+     - none
+     -
+     - 372 gates; 361 hold buffers at the clock stage; register clock slew 52.8 ps at TT
+   * - full7 (runs/full7_sram_gating.rst)
+     - clean checkout, 37292e0 (flow of 4b8fe93); gate_g's stages to global route
+     - make signoff, and the release run at b499bb3
+     - +11.0
+     - 0
+     - +23.9 SS, +6.0 FF
+     - none
+     - 0 (router and the kit's DRC deck)
+     - 56,262 cells placed; insertion 303.1 ps, skew 53.5 ps; 599 hold buffers; 60.13 mW

@@ -2,58 +2,54 @@
 
 The pyramid scaler is a flat ASAP7 hard macro for a video transcoder.
 It takes one stream of stripes from the cluster's stream switch and returns, at four samples a cycle, a three-octave pyramid, two freely scaled renditions and lookahead statistics (8x8 variance at half scale and a 16x16 motion search at quarter scale).
-It runs on one clock, `core_clk`, at 943 ps (1.06 GHz), with ten 1R1W SRAM macros and 58,397 standard cells in a die of 200.88 x 102.624 um, with every signal pin on the north edge.
+It runs on one clock, `core_clk`, at 943 ps (1.06 GHz), with ten 1R1W SRAM macros and 56,262 standard cells in a die of 200.88 x 102.624 um, with every signal pin on the north edge.
 
-<img src="doc/images/layout.png" alt="Layout of run full6 by unit" width="640">
+<img src="doc/images/layout.png" alt="Layout of run full7 by unit" width="640">
 
-*Run full6 (the build of main, second pass): standard cells coloured by unit, the ten SRAMs along the south edge and the pins on the north edge. Grey cells were added by the flow; taps are light grey.*
+*Run full7 (release 1.2): standard cells coloured by unit, the ten SRAMs along the south edge and the pins on the north edge. Grey cells were added by the flow; taps are light grey.*
 
-Release 1.1 is signed off.
-Run full5 is the whole flow built from a clean checkout in an empty build folder (run full4), with the vt swap stage added after the eco stage and every stage after it built again. `make signoff` on it gave **SIGNOFF PASS**: 29 checks pass, and frozen, antenna, levels, faults and record have nothing to judge (no frozen netlist, no antenna rules in the kit, no hardened sub-block, no planted faults, and the run wrote the record).
-`signoff run signoff/pyramid_scaler.toml --release` on the same build, at release commit 976da4f, gave **SIGNOFF PASS** with 30 checks passed, the record check among them.
-At release, one of the project's own checks missed after three attempts: the clock tree's skew was 71.4 ps against the tree's own 60 ps target. Main's build meets it (run full6, 47.7 ps).
-Release 1.2 (clock recovery) was not made, and release 1.1 stays the release: main's flow, which puts the clock gates at their registers and clocks the SRAMs ahead of them, was built from a clean checkout as run full6 and met setup (+5.6 ps), hold, the skew target (47.7 ps) and the insertion target (298.5 ps), but its workload power is 99.63 mW against release 1.1's 99.55 mW, and sign-off's clock slew check misses at TT (see Release 1.2).
+Release 1.2 is signed off.
+Run full7 is main at commit 37292e0 built in a clean checkout at eight threads (runs/full7_sram_gating.rst).
+`signoff run signoff/pyramid_scaler.toml --release` on that build, at release commit b499bb3, gave **SIGNOFF PASS** (see Release 1.2), and every project check passed in its `make signoff` run.
+Against release 1.1 the workload power fell from 99.55 to 60.13 mW, because each SRAM port is now clocked only on the cycles that use it, setup at SS rose from +2.0 to +11.0 ps, and the clock tree meets its skew target.
 
 ## Targets and results
 
-This table is release 1.1's. Main's build, run full6, which is not a release, is set against it under Release 1.2.
-
-Figures come from run full5 (runs/full5_vt_swap.rst): the clean-checkout build of run full4 in an empty build folder at eight threads (runs/full4_release.rst), with the vt swap stage and everything after it built again (commits 250c3e8 and 109e8d6, see Release 1.1), and its `make signoff THREADS=8 SIGNOFF_ARGS=--record` run at 50ddf46.
-Runs full4 and full5 share the placement, the clock tree and the wires, so the clock-tree rows hold for both.
+Figures come from run full7 and its `make signoff THREADS=8 SIGNOFF_ARGS=--record` run at 37292e0, whose figures are in runs/signoff.csv.
 Timing rows are sign-off's, in both modes at SS, TT and FF with extracted parasitics and 5% OCV.
 Every figure that involves the SRAMs rests on their abstract models and is an estimate.
-runs/signoff.csv now holds run full6's reference figures for sign-off's `record` check, since main builds run full6; run full5's are in the file at 976da4f.
+Release 1.1's figures are in this file at its commit, 976da4f, and are set against run full7's under Release 1.2.
 
 | Target | Specification | Measured | Status | Source |
 | --- | --- | --- | --- | --- |
-| Clock, setup at SS | 943 ps, slack >= 0 | +2.0 ps; +161.9 ps at TT, +223.1 ps at FF | met | full5, sign-off `slack` |
-| Hold at SS, TT and FF | slack >= 0 in both modes | +8.8 ps at SS, +7.2 ps at TT and FF | met | full5, sign-off `slack` |
-| Shift mode at 5 ns | slack >= 0 | setup +4.06 ns, hold +7.2 ps | met | full5, sign-off `slack` |
-| Port budgets | 380 ps in, 420 ps out, port registers within 47.15 ps of the mean | worst port register 31.3 ps from the mean at SS | met | full5, sign-off `clocks` |
-| Clock slew at the registers | 60 ps at TT | 57.0 ps | met | full5, sign-off `clocks` |
-| Clock tree targets | insertion 420 ps, skew 60 ps at SS | insertion 404.1 ps, skew 71.4 ps | skew open | full4 and full5, `make clock-report` |
-| Electrical | Liberty's slew (320 ps) and capacitance, a buffer at each port | worst slew 319.5 ps at SS, 0 pins over, port buffers clean | met | full5, sign-off `electrical` |
-| Routing | no violation, no overflow | 0 router violations, global route without overflow | met | full5, sign-off `routing` |
-| DRC, LVS | the kit's deck, no error | 258 rules, no marker; every port on its net, no short or open | met | full5, sign-off `drc`, `lvs` |
-| Static IR drop | 3% per rail with 2 mW a macro, at the bump pads | VDD 1.68% (11.8 mV), VSS 1.51% (estimate) | met | full5, sign-off `ir` |
-| Power | recorded | 99.5 mW at TT on the workload, 78.4 mW of it in the SRAMs (estimate) | recorded | full5, sign-off `power` |
-| Equivalence | final netlist equals the synthesized netlist and the RTL | 8,827 registers, 178 outputs and 1,458 macro inputs proved equal | met | full5, sign-off `equiv`, `rtl` |
-| Gate-level simulation | every run on the synthesized and final netlists | 22 of 22, from three random starts and all ones | met | full5, sign-off `gatesim` |
-| Ingress throughput | 4.0 samples a cycle | 4.0 | met | full5, sign-off `goals` |
-| Search rate | at most 1,536 cycles a block | 1,370 | met | full5, sign-off `goals` |
-| Rendition latency | at most 19 cycles, equal for every ratio and phase | 9 in every run | met | full5, sign-off `goals` |
-| Die area | at most 20,616 um2 | 20,615 um2, 200.88 x 102.624 um | met | full5, sign-off `goals` |
-| Size | the count at `TRIM_PHASES` = 8 (doc/spec.rst), at most 100,000 | 55,562 after synthesis, 54,660 placed, 58,397 final | met | full5, sign-off `size`, `placement` |
+| Clock, setup at SS | 943 ps, slack >= 0 | +11.0 ps; +170.4 ps at TT, +240.0 ps at FF | met | full7, sign-off `slack` |
+| Hold at SS, TT and FF | slack >= 0 in both modes | +23.9 ps at SS, +15.2 ps at TT, +6.0 ps at FF | met | full7, sign-off `slack` |
+| Shift mode at 5 ns | slack >= 0 | setup +4.07 ns, hold +6.0 ps | met | full7, sign-off `slack` |
+| Port budgets | 380 ps in, 420 ps out, port registers within 47.15 ps of the mean | worst port register 26.6 ps from the mean at SS | met | full7, sign-off `clocks` |
+| Clock slew at the registers | 60 ps at TT | 48.7 ps | met | full7, sign-off `clocks` |
+| Clock tree targets | insertion 360 ps, skew 60 ps at SS | insertion 303.1 ps, skew 53.5 ps | met | full7, `make clock-report` |
+| Electrical | Liberty's slew (320 ps) and capacitance, a buffer at each port | no pin over either limit, port buffers clean | met | full7, sign-off `electrical` |
+| Routing | no violation, no overflow | 0 router violations, global route without overflow | met | full7, sign-off `routing` |
+| DRC, LVS | the kit's deck, no error | no marker; every port on its net, no short or open | met | full7, sign-off `drc`, `lvs` |
+| Static IR drop | 3% per rail with 2 mW a macro, at the bump pads | 1.33% (9.3 mV) (estimate) | met | full7, sign-off `ir` |
+| Power | recorded | 60.13 mW at TT on the workload, 39.14 mW of it in the SRAMs (estimate) | recorded | full7, sign-off `power` |
+| Equivalence | final netlist equals the synthesized netlist and the RTL | proved | met | full7, sign-off `equiv`, `rtl` |
+| Gate-level simulation | every run on the synthesized and final netlists | 22 of 22 | met | full7, sign-off `gatesim` |
+| Ingress throughput | 4.0 samples a cycle | 4.0 | met | full7, sign-off `goals` |
+| Search rate | at most 1,536 cycles a block | 1,370 | met | full7, sign-off `goals` |
+| Rendition latency | at most 19 cycles, equal for every ratio and phase | 9 in every run | met | full7, sign-off `goals` |
+| Die area | at most 20,616 um2 | 20,615 um2, 200.88 x 102.624 um | met | full7, sign-off `goals` |
+| Size | the count at `TRIM_PHASES` = 8 (doc/spec.rst), at most 100,000 | 55,572 after synthesis, 56,262 placed | met | full7, sign-off `size`, `placement` |
 | `TRIM_PHASES` | 8 to 24, nearest the planned count | 8 | set | runs/trial_synthesis.rst |
-| SLVT share | at most 32% | 10.1% (RVT 0.3%) | met | full5, `make final-reports` |
-| Register fan-out (phase, coef_sel, line_addr, window_half, engine sources) | at most 24 loads | at most 20, `window_half` copies 14, scan input counted | met | full5, `make final-reports` |
-| Stage balance | every stage within 120 ps of the worst | s1 (ingress) 40.9 ps below the worst with 203 RVT cells in its fan-in (147.9 ps in run full4), the others within 60 ps | met | full5, `make final-reports` |
-| Utilization | 54% at the floorplan | 54.1% at the floorplan, 60.6% final | met | full5 |
-| Outline, pins, macros | 2:1, pins north in switch order, macros in facing pairs | 196.56 x 98.28 um core, 315 pins in order, five MY/R0 pairs | met | full5, floorplan check |
-| Scan | full scan, eight chains | eight chains of 1,103 flops, every chain flushed at 5 ns | met | full5, `make scan-flush` |
-| Bench | every run passes | 11 of 11 | met | full5, sign-off `bench` |
-| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | met | full5, sign-off `coverage` |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 29 of 30 (96.7%) and 20 of 20 | met | full5, sign-off `mutants` |
+| SLVT share | at most 32% | 9.5% | met | full7, `make final-reports` |
+| Register fan-out (phase, coef_sel, line_addr, window_half, engine sources) | at most 24 loads | at most 24, `window_half` copies | met | full7, `make final-reports` |
+| Stage balance | every stage within 120 ps of the worst | s1 (ingress) 101.8 ps below the worst with 224 RVT cells in its fan-in, the others within 64 ps | met | full7, `make final-reports` |
+| Utilization | 54% at the floorplan | floorplan sized for 54%, 59.8% final | met | full7, floorplan check |
+| Outline, pins, macros | 2:1, pins north in switch order, macros in facing pairs | 196.56 x 98.28 um core, 315 pins in order, five MY/R0 pairs | met | full7, floorplan check |
+| Scan | full scan, eight chains | eight chains of 1,101 or 1,102 flops, every chain flushed at 5 ns | met | full7, `make scan-flush` |
+| Bench | every run passes | 11 of 11 | met | full7, sign-off `bench` |
+| Coverage | 90% of lines and branches | 99.9% of lines, 99.6% of branches | met | full7, sign-off `coverage` |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 29 of 30 (96.7%) and 20 of 20 | met | full7, sign-off `mutants` |
 
 The one surviving mutant of the 30 inverts bit 0 of octave 3's bottom-row vertical sum.
 The stage rounds with `(sum + 8) >> 4`, whose result depends on bits 3 and up only, so no input can show that mutant at an output.
@@ -63,47 +59,81 @@ The stage rounds with `(sum + 8) >> 4`, whose result depends on bits 3 and up on
 Closed:
 - The specification (doc/spec.rst), the interface specification (doc/interface.rst), the review table (doc/design_review.rst) and the integration guide (doc/integration.rst).
 - The bit-exact reference model (model/) and the eleven bench runs it generates (tests/cases/).
-- The full RTL, frozen at 03a4f13, and the self-checking testbench, which passes every run on the RTL and on both netlists.
-- The flow from synthesis to GDS, rebuilt from a clean checkout (run full4): fixed outline, power grid, scan, placement with fan-out trees, clock tree with its scan reorder, routing, the eco stage on the extracted routed block, the vt swap stage (run full5), fill and GDS.
-- Sign-off of run full5: SIGNOFF PASS at 943 ps in both modes at SS, TT and FF, with DRC, LVS, equivalence, gate-level simulation and the static drop at the bump pads.
-- Stage balance: the vt swap stage puts the 203 logic cells in the ingress stage's fan-in on RVT twins of the same footprint on the routed database, keeping 10 ps of setup slack on every path through them, and the ingress stage now ends 40.9 ps before the worst stage, against the 120 ps limit (147.9 ps in run full4). Setup at SS moved from +2.1 to +2.0 ps (runs/full5_vt_swap.rst).
-- The hand-off views (`make views`) and the committed abstracts in views/, which sign-off's `rebuilt` check compares with every new build. The committed files are run full6's, the build of main; release 1.1's are at its commit.
-- Clock skew on main's build: 47.7 ps at SS against the 60 ps target, with 298.5 ps of insertion against 360 ps (run full6, `make clock-report`). Release 1.1 keeps its 71.4 ps, which missed.
-- Hold by class: the scan reorder took the shift paths under the hold margin at FF from 965 to 59, and the clock tree's hold buffers from 5,926 (run full2) to 2,025.
-- The north-edge bus analysis by switching power (runs/bus_spacing.rst). The buses carry 6.2% of the data nets' switching power in run full4, and 301 of their nets are among those that carry 80% of it. Double spacing on M6 and M7 for those nets read 1.9% less power at global route but 4.9% more once routed and extracted, with setup 13.5 ps worse before repair, so the rule is not kept.
+- The full RTL, frozen at 8f31edd, and the self-checking testbench, which passes every run on the RTL and on both netlists.
+- The flow from synthesis to GDS, rebuilt from a clean checkout (run full7): fixed outline, power grid, scan, placement with fan-out trees, register clones and gate copies, the clock stage `cts_gates` with its scan reorder, routing, the eco stage on the extracted routed block, the vt swap stage, fill and GDS.
+- Sign-off of run full7: SIGNOFF PASS at 943 ps in both modes at SS, TT and FF, with DRC, LVS, equivalence, gate-level simulation and the static drop at the bump pads.
+- SRAM clock power: each port is clocked through a gate enabled by its own enable, and the macros' Liberty power on the workload fell from 58.43 to 19.14 mW, as the measurement on run full6 predicted (runs/full7_sram_gating.rst).
+- Register clock slew: gate copies of at most 20 registers within 40 um keep every register clock pin under 55 ps at TT on the global route (52.8 ps in trial gate_g) and at 48.7 ps once routed, and the eco stage's clock-leaf rule upsized no leaf in run full7 (doc/flow.rst, Clock slew at the registers).
+- Setup margin: the placement copies a gate beside each far group of its loads, which took octave 1's `first_beat` path off the top of the list; setup at SS is +11.0 ps against +5.6 ps in run full6 and +2.0 ps at release 1.1.
+- The hand-off views (`make views`) and the committed abstracts in views/, run full7's, which sign-off's `rebuilt` check compares with every new build.
+- Hold by class: the scan reorder took the shift paths under the hold margin at FF from 965 to 59, and the hold buffers fell from 5,926 (run full2) to 599 (run full7).
+- The north-edge bus analysis by switching power (runs/bus_spacing.rst), with the double-spacing rule not kept.
 
-Open (signoff/pending lists each with its figure and cause):
-- Release 1.2, clock recovery (runs/full6_clock.rst). Main's build, run full6, misses two of the release's bars: the workload power at TT is 99.63 mW against release 1.1's 99.55 mW (the clock cells draw 0.27 mW more and the hold buffers 0.25 mW less), and sign-off's `clocks` check finds 22 of 8,824 register clock pins over 60 ps at TT, the worst 75.9 ps behind a clock gate that the clock stage sized on placement. An eco-stage upsizing of the gates (third pass) broke hold at FF and the stage balance and was taken out. signoff/pending lists both.
+Open:
+- signoff/pending lists nothing.
+- The tree builder left one clock gate of 263 to 372 unconnected in every trial of the gated-SRAM netlist (the same gate each time), and the clock stage reconnects it to the nearest leaf net of its kind and logs it; the cause in the tree builder is not known.
+- Six leaves of the tree over the clock gates, BUFx12f from the clock stage, read 70.8 to 87.0 ps at SS at the gates' clock pins once routed (run full7's eco stage). Sign-off's slew limit covers register clock pins, and timing counts these slews, but no buffer master brought such leaves under 65 ps on run full6's route.
+- The worst setup paths now run from `u_config.e0_source` into the trim engines' products through about 25 gates within 20 um; more margin there needs shallower logic in the RTL.
 
 ## Release 1.2
 
-Release 1.2 was to recover insertion delay, skew, hold repair and power from the clock tree, with the RTL frozen, on one clean-checkout build.
-It was not made, and release 1.1 (commit 976da4f) stays the release.
+Release 1.2 is commit b499bb3, the commit that the release run checked.
+Its flow is main's at 4b8fe93; the commits after it up to b499bb3 change only the committed views, signoff/pending and runs/signoff.csv.
+Run full7 is main at 37292e0 built in a clean checkout at eight threads: `make gds` found synthesis, the floorplan, the grid, scan, placement, the clock stage and global route current by content, since trial gate_g had built them in the main checkout from the same files and settings, and built detailed routing and every stage after it.
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` on it passed every project check; its sign-off read SIGNOFF FAIL on `clocks` only because signoff/pending still listed the slew row that the build had closed, and the row was taken out at b499bb3.
+`signoff run signoff/pyramid_scaler.toml --release` on the same build at b499bb3 gave the verdict below.
 
-Trials clk_a to clk_g of the new clock stage `cts_gates` (doc/flow.rst, Clock tree) did not beat run full4 at global route or were stopped before it, and clk_h1 did (-18.3 / -49.8 ps against -26.7 / -103.4 ps), so its settings became main's default (runs/clock_trials.rst).
-Run full6 built main from a clean checkout at eight threads, reusing the build folder's synthesis and placement, which are release 1.1's by content (runs/full6_clock.rst).
-Its second pass (commit 0e717cc, the flow that main builds) and the fourth, which rebuilt it from the eco stage at 5ab7fd9, give these figures; sign-off's, at SS unless named:
+**SIGNOFF PASS**: 30 checks passed, among them `clocks` (10 of 10), `slack` (36 of 36), `equiv`, `rtl`, `gatesim` (22 of 22), `mutants` and the `record` check (17 of 17) against runs/signoff.csv, and frozen, antenna, levels and faults had nothing to judge (no frozen netlist, no antenna rules in the kit, no hardened sub-block, no planted faults).
+The tag v1.2 marks b499bb3.
 
-| Figure | Release 1.1 (run full5) | Run full6 |
-| --- | --- | --- |
-| Mean clock insertion | 404.1 ps | 298.5 ps |
-| Skew (`make clock-report`) | 71.4 ps, missed | 47.7 ps, met |
-| Port registers from the mean | 31.3 ps | 19.0 ps |
-| Setup | +2.0 ps | +5.6 ps |
-| Hold at SS, TT, FF | +8.8, +7.2, +7.2 ps | +21.0, +10.0, +2.2 ps |
-| Hold buffers, final (power) | 2,170 (0.280 mW) | 558 (0.033 mW) |
-| Clock network power at TT | 4.61 mW | 4.84 mW |
-| Workload power at TT | 99.55 mW | 99.63 mW, over |
-| Register clock slew at TT | 57.0 ps | 75.9 ps, over 60 ps on 22 pins |
-| Placed cells | 58,397 | 56,084 |
-| Bench: samples a cycle, cycles a block, latency | 4.0, 1,370, 9 | 4.0, 1,370, 9 |
+| Figure | Release 1.1 (run full5) | Run full6 | Release 1.2 (run full7) |
+| --- | --- | --- | --- |
+| Setup at SS | +2.0 ps | +5.6 ps | +11.0 ps |
+| Hold at SS, TT, FF | +8.8, +7.2, +7.2 ps | +21.0, +10.0, +2.2 ps | +23.9, +15.2, +6.0 ps |
+| Mean clock insertion, skew (`make clock-report`) | 404.1 ps, 71.4 ps | 298.5 ps, 47.7 ps | 303.1 ps, 53.5 ps |
+| Port registers from the mean | 31.3 ps | 19.0 ps | 26.6 ps |
+| Register clock slew at TT | 57.0 ps | 75.9 ps | 48.7 ps |
+| Workload power at TT | 99.55 mW | 99.63 mW | 60.13 mW |
+| SRAMs' Liberty power (and sign-off's 2 mW a macro) | 58.43 mW (+20) | 58.43 mW (+20) | 19.14 mW (+20) |
+| Clock network power at TT | 4.61 mW | 4.84 mW | 4.66 mW |
+| Hold buffers, final (power) | 2,170 (0.280 mW) | 558 (0.033 mW) | 599 (0.034 mW) |
+| Clock gates | 102 | 263 | 372, and 20 at the SRAM ports |
+| Placed cells | 58,397 | 56,084 | 56,262 |
+| Static IR drop | 1.68% | 1.68% | 1.33% |
+| Bench: samples a cycle, cycles a block, latency | 4.0, 1,370, 9 | 4.0, 1,370, 9 | 4.0, 1,370, 9 |
 
-The die, the pins and the cell ceiling are unchanged.
-The release's bars that run full6 misses are the power, by 0.08 mW, and the clock slew; runs/full6_clock.rst gives the causes.
-Run full6's fourth pass read SIGNOFF FAIL on the clock slew alone, because its checkout still listed the old skew row in signoff/pending, and every project check passed; `signoff run --only clocks` on the same build with main's signoff/pending read the slew as open. The whole command was not run again with main's signoff/pending.
+The die, the pins, the SLVT share (9.5%), the register fan-out and the stage balance hold.
+Power rows come from sign-off's `power` check on the same workload in each run, and `scripts/power_by_kind.py` sums its instance report by kind.
 
-To rebuild release 1.1, check out 976da4f and follow the steps under Release 1.1.
-To rebuild run full6, run the same steps on main; `CLOCK_STAGE=cts` on main gives release 1.1's clock stage, with the same content hash as release 1.1's, on main's later stages.
+Each SRAM's share of the workload with each enable high, and its Liberty power before (run full6) and after (run full7), from `scripts/sram_activity.py` (estimates on the abstract SRAMs):
+
+| SRAM | Read share | Write share | Power, run full6 | Power, run full7 |
+| --- | --- | --- | --- | --- |
+| u_motion.u_store_even | 0.265 | 0.026 | 5.861 mW | 0.987 mW |
+| u_motion.u_store_odd | 0.243 | 0.023 | 5.864 mW | 0.918 mW |
+| u_octave1.level1.u_store_even | 0.865 | 0.865 | 5.840 mW | 5.071 mW |
+| u_octave1.level1.u_store_odd | 0.865 | 0.865 | 5.840 mW | 5.071 mW |
+| u_octave2.level2.u_store | 0.423 | 0.423 | 5.837 mW | 2.547 mW |
+| u_octave3.level3.u_store | 0.101 | 0.101 | 5.840 mW | 0.713 mW |
+| u_trim0.u_store_even | 0.181 | 0.301 | 5.847 mW | 1.516 mW |
+| u_trim0.u_store_odd | 0.178 | 0.298 | 5.848 mW | 1.501 mW |
+| u_trim1.u_store_even | 0.033 | 0.066 | 5.828 mW | 0.415 mW |
+| u_trim1.u_store_odd | 0.031 | 0.063 | 5.828 mW | 0.402 mW |
+| All ten | | | 58.43 mW | 19.14 mW |
+
+To rebuild release 1.2 from a clean checkout:
+
+```sh
+git checkout b499bb3
+ln -s /var/cache/pyramid_scaler/build build      # any empty folder outside the work tree
+make gds THREADS=8                                 # synthesis to GDS
+make -j3 views THREADS=4                           # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF, SDC, reports
+make signoff THREADS=8                             # all of the above, sign-off and the project's checks
+```
+
+The views land in `build/pyramid_scaler/views/`.
+At eight threads, synthesis, placement, the clock stage and global routing have given the same figures in repeated builds, but detailed routing and the eco stage can differ, and sign-off's `record` check then shows by how much against runs/signoff.csv.
+doc/integration.rst describes each view and what rests on the abstract SRAMs.
 
 ## Release 1.1
 
@@ -124,14 +154,17 @@ make signoff THREADS=8                             # all of the above, sign-off 
 ```
 
 The views land in `build/pyramid_scaler/views/`.
-`make signoff` exits with an error while the project check listed under Open still misses, after running every step.
+At 976da4f, `make signoff` exits with an error after running every step, because the clock tree's skew (71.4 ps) misses its 60 ps target.
+Run full6 (runs/full6_clock.rst), main's build between releases 1.1 and 1.2, was not a release: its workload power and its register clock slew missed.
 At eight threads, synthesis, placement and the clock tree gave runs full3 and full4 the same figures, but global routing did not (runs/full4_release.rst), so a rebuild can differ from run full5 from global routing on, and sign-off's `record` check then shows by how much.
 doc/integration.rst describes each view and what rests on the abstract SRAMs.
 
 ## RTL freeze
 
-The RTL is frozen at commit 03a4f13, the last commit that changed rtl/.
-Every run since then has taken its netlist from that RTL.
+The RTL is frozen at commit 8f31edd, the last commit that changed rtl/.
+That commit clocks each SRAM port through a gate enabled by the port's enable, because sign-off's power report of run full6 and the macros' Liberty showed that the ten macros drew their clock power on every cycle whatever their enables (runs/full7_sram_gating.rst).
+The bench, coverage, mutants, the model tests and the four-state reset check were run again on it; equivalence, gate-level simulation and the scan flush ran in run full7's sign-off.
+The RTL was frozen before it at 03a4f13, which releases 1.0 and 1.1 were built from.
 A later RTL change needs a reason from a report or a failing test, named in its commit message, and reruns the bench, equivalence, coverage and mutants.
 
 ## Using the repository
@@ -159,6 +192,8 @@ It runs the model's unit tests, the four-state reset check, `signoff run --only 
 | `make layout-picture` | draws doc/images/layout.png from the final database |
 | `make bus-power`, `make test-bus-power` | data nets ranked by switching power with the north-edge buses' share (runs/bus_spacing.rst), and its failure test |
 | `make signoff` | rebuilds to GDS and the views, runs the full sign-off command, then the project's own checks |
+
+After `make signoff`, `python3 scripts/sram_activity.py build/signoff/pyramid_scaler` gives each SRAM's enable shares and Liberty power on the workload, and `python3 scripts/power_by_kind.py build/signoff/pyramid_scaler/power/instances.tsv` sums the workload power by kind of cell.
 
 Keep `build/` as a link to a folder outside the work tree, so that a clean checkout starts empty.
 `THREADS` sets the thread count of every stage (4 by default); the release run used 8, and a rebuild comes closest to it at the same count.
