@@ -125,3 +125,22 @@ Each macro's Liberty power in run full7 equals the prediction from run full6's a
 microwatt (19.141 against 19.144 mW in all), because the workload and the enables are the same
 and the macro charges a fixed energy per clock edge. The 20 SRAM port gates and their taps and
 delay cells draw 0.335 mW together.
+
+The clock stage of run full7 (trial gate_g's) gave each SRAM port gate ICGx6p67DC for the
+macro pin's 25 fF, and ``reports/sram_slack.rpt`` after repair reads, at SS (ps)::
+
+   # sram                                 clock_ps regs_ps offset_ps read_ps write_ps in_hold read_hold read_ena write_ena
+   u_motion.u_store_even                     308.1   318.3      10.2   445.3     12.7    66.6     125.9    159.1     578.0
+   u_motion.u_store_odd                      304.4   319.4      15.0   455.6     72.9    63.7     123.0    171.5     599.6
+   u_octave1.level1.u_store_even             246.1   315.8      69.7    48.0    235.5    71.1      84.3    184.0     558.9
+   u_octave1.level1.u_store_odd              265.9   316.8      50.9    22.6    482.3    68.3     124.8    398.9     560.0
+   u_octave2.level2.u_store                  250.2   311.7      61.5    46.4    444.1    64.3     110.2    430.4     570.2
+   u_octave3.level3.u_store                  252.9   310.7      57.8    41.0    410.5    63.5     107.9    335.8     578.2
+   u_trim0.u_store_even                      239.7   309.6      70.0    31.4    386.8    65.2     172.6    566.5     560.2
+   u_trim0.u_store_odd                       221.4   309.7      88.2    61.6    376.8    83.5     151.8    529.1     540.3
+   u_trim1.u_store_even                      231.0   308.9      77.9    46.3    361.6    82.3     133.0    538.8     540.8
+   u_trim1.u_store_odd                       237.1   309.0      71.9    45.0    350.0    69.6     135.3    528.2     549.6
+
+Every enable reaches its gate with 159 ps or more to spare, so the gating costs no cycle. The
+worst register clock slew at TT was 52.8 ps on the global route and 48.7 ps in sign-off on the
+routed, extracted block.
