@@ -102,6 +102,10 @@ content and built detailed routing and every stage after it.
   28 checks passed and ``clocks`` failed only on its pending row: the register clock slew had
   passed (48.7 ps at TT), and sign-off asks for a row that nothing fails under to be removed.
   Commit b499bb3 emptied signoff/pending and took the run's figures into runs/signoff.csv.
+- ``signoff run signoff/pyramid_scaler.toml --release`` at b499bb3: SIGNOFF PASS, 30 checks
+  passed, the record check among them (17 of 17). ``make signoff THREADS=8`` at b499bb3 on the
+  same build then found every stage current and gave SIGNOFF PASS and "signoff: every step
+  passed".
 
 Power on the workload at TT, from sign-off's ``power`` check of each run and
 ``scripts/power_by_kind.py`` on its instance report (estimates on the abstract SRAMs):

@@ -10,7 +10,7 @@ It runs on one clock, `core_clk`, at 943 ps (1.06 GHz), with ten 1R1W SRAM macro
 
 Release 1.2 is signed off.
 Run full7 is main at commit 37292e0 built in a clean checkout at eight threads (runs/full7_sram_gating.rst).
-`signoff run signoff/pyramid_scaler.toml --release` on that build, at release commit b499bb3, gave **SIGNOFF PASS** (see Release 1.2), and every project check passed in its `make signoff` run.
+`signoff run signoff/pyramid_scaler.toml --release` on that build, at release commit b499bb3, gave **SIGNOFF PASS** (see Release 1.2), and `make signoff THREADS=8` at b499bb3 on the same build gave SIGNOFF PASS with every project check passed ("signoff: every step passed").
 Against release 1.1 the workload power fell from 99.55 to 60.13 mW, because each SRAM port is now clocked only on the cycles that use it, setup at SS rose from +2.0 to +11.0 ps, and the clock tree meets its skew target.
 
 ## Targets and results
@@ -81,7 +81,7 @@ Release 1.2 is commit b499bb3, the commit that the release run checked.
 Its flow is main's at 4b8fe93; the commits after it up to b499bb3 change only the committed views, signoff/pending and runs/signoff.csv.
 Run full7 is main at 37292e0 built in a clean checkout at eight threads: `make gds` found synthesis, the floorplan, the grid, scan, placement, the clock stage and global route current by content, since trial gate_g had built them in the main checkout from the same files and settings, and built detailed routing and every stage after it.
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` on it passed every project check; its sign-off read SIGNOFF FAIL on `clocks` only because signoff/pending still listed the slew row that the build had closed, and the row was taken out at b499bb3.
-`signoff run signoff/pyramid_scaler.toml --release` on the same build at b499bb3 gave the verdict below.
+`signoff run signoff/pyramid_scaler.toml --release` on the same build at b499bb3 gave the verdict below, and `make signoff THREADS=8` at b499bb3, which found every stage current, gave SIGNOFF PASS (30 checks, the record check against runs/signoff.csv among them) and passed every project check: the scan flush and its cut-chain failure, the reset check, the final reports, the floorplan check and `make clock-report`.
 
 **SIGNOFF PASS**: 30 checks passed, among them `clocks` (10 of 10), `slack` (36 of 36), `equiv`, `rtl`, `gatesim` (22 of 22), `mutants` and the `record` check (17 of 17) against runs/signoff.csv, and frozen, antenna, levels and faults had nothing to judge (no frozen netlist, no antenna rules in the kit, no hardened sub-block, no planted faults).
 The tag v1.2 marks b499bb3.
