@@ -308,14 +308,14 @@ loads):
 
 Placement parasitics, on which the gates are sized, read the worst net (the gate of
 ``u_variance.accumulators[27]``) at 51.6 ps against 83.3 ps on the global route, and no gate
-master brought it under 60 ps at TT once routed (ICGx8DC read 69.6 ps on run full6's global
-route). The fix is therefore a shorter, lighter net, not a stronger driver: the gate copies take
+master brought it under 60 ps at TT on that route (ICGx8DC read 69.6 ps). The fix is therefore a shorter, lighter net, not a stronger driver: the gate copies take
 clusters of 20 registers within 40 um instead of the tree's 24 within 60 um. The measure of a
 build is the worst register clock slew at TT on its global route, which must stay under 55 ps
 (60 ps over the worst ratio of 1.09). Within 40 um alone (trial gate_d), two configuration
 gates of 24 registers in boxes of about 18 by 14 um still read 71.9 and 67.9 ps; with 20
-registers (trial gate_g) the worst register clock pin read 52.8 ps at TT on the global route
-(runs/full7_sram_gating.rst).
+registers (trial gate_g) the worst register clock pin read 52.8 ps at TT on the global route,
+and 48.7 ps in sign-off once routed as run full7 (runs/full7_sram_gating.rst).
+
 SRAM clocks
 ~~~~~~~~~~~
 
