@@ -116,3 +116,69 @@ Second round
      - low
      - After |dx| + |dy|, |dy| and |dx|, negative dy comes first, then negative dx.
      - ``motion_shapes`` (periodic pattern with that tie)
+
+ECO 1: reference framing error
+------------------------------
+
+The plan of ECO 1 (doc/eco1.rst) was reviewed before its RTL patch by reading the requirements and that plan alone, working the set pulse across the die, the new port register's clock and budget, scan, reset and the bench limit.
+The plan was then fixed as the table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The start database has a filler on every free site, so new cells legalized with every start cell locked find no site.
+     - high
+     - The stage removes the fillers first, leaves them out of the start cells, and fills again at the end.
+     - the ECO stage's legalization (``check_placement``), ``[frozen]`` placement
+   * - E2
+     - Copying ``rb_word_q[1]``'s cone leaves the old gates that fed only that bit dead, and removing them breaks a ``[frozen]`` placement that keeps every start cell.
+     - medium
+     - The stage removes them and lists them, ``[frozen]`` excepts them by name with the reason, and a goal bounds the removed cells.
+     - ECO sign-off, ``frozen`` and ``goals``
+   * - E3
+     - Rerouting a clock leaf that gains a sink moves the arrival at its other sinks, 24 port registers on the reference leaf, and adds loads to the loader registers.
+     - medium
+     - The stage reports every sink's arrival on the changed clock nets before and after; sign-off judges the port band, hold and slew at every register, and the final reports judge register fan-out.
+     - ECO sign-off, ``clocks`` and ``slack``; ``make eco1-final-reports``
+   * - E4
+     - A block with a wrong number of beats misaligns the loader, so later blocks set the bit again and the plan gave no outcome for a well-framed block after such an error or for a reset inside a block.
+     - medium
+     - The specification separates a wrong ``ref_tlast`` on a block of the right length, which changes nothing else, from a wrong beat count, which misaligns the loader until ``core_rst_n``, after which the switch starts with a block's first beat.
+     - ``ref_framing`` (errors on blocks of the right length, reset at a block boundary)
+   * - E5
+     - A decode of ``STATUS`` from another register or edge than the read multiplexer's would put bit 1 in the wrong word of a read that starts below ``STATUS`` or wraps from 0xFFF.
+     - medium
+     - ``fetched_framing_q`` decodes the same ``read_addr_q`` at the same fetch edge as the multiplexer; ``read_addr_q`` moves only when the word is loaded for sending.
+     - ``ref_framing`` (reads starting below ``STATUS``), ``equiv`` and ``rtl``
+   * - E6
+     - With only ``STATUS`` read while the bit is set, and ``ref_tlast`` low while ``ref_tvalid`` is low, mutants that drop the address decode or ``accept`` survive, and a set path one cycle off goes unseen.
+     - medium
+     - The run reads other addresses while the bit is set, drives ``ref_tlast`` with a changing pattern while ``ref_tvalid`` is low, and places bad beats at t = c + 1 and t = c + 2 around a read.
+     - ``mutants`` on the patched RTL
+   * - E7
+     - The readback timing was left until after the RTL, without the beat that counts as the command's, the word spacing under back-pressure, or a write against a read in flight.
+     - medium
+     - The plan and the interface specification give every edge per word k, state that each beat is one command, and note that no command is accepted while a reply is in flight.
+     - ``ref_framing``
+   * - E8
+     - An added ``SDFHx1`` inverts the rest of its chain, an unconnected scan enable breaks the chain, and an insertion across two leaves or at a chain end risks shift hold.
+     - medium
+     - Each new register goes after a chained register on its own clock leaf and takes that register's scan enable; the flush traces order and polarity from the final netlist, and sign-off checks shift-mode hold.
+     - ``make eco1-scan-flush``, ECO sign-off shift-mode ``slack``
+   * - E9
+     - The four-state check reads control outputs only, so an unreset ``framing_q`` would pass it.
+     - low
+     - ``framing_error`` and ``framing_q`` have a synchronous reset, and ``block_done`` is 0 on the first beat after reset because ``expect_first`` is reset.
+     - ``ref_framing`` (``STATUS`` read in the first cycle after reset), ``gatesim`` from random starts
+   * - E10
+     - A leaf named from run full7 stops a rebuild, and a leaf behind a clock gate could drop the one-cycle set pulse.
+     - low
+     - The stage finds the reference leaf from ``expect_first``'s clock pin and takes other leaves only where the tree reaches ``core_clk`` through buffers.
+     - the ECO stage's log, ECO sign-off ``clocks``
