@@ -50,7 +50,7 @@ Buses are numbered from bit 0, and bit 0 is the westmost pin of its bus.
    * - ``ref_tlast``
      - in
      - 1
-     - last beat of a block, not read by the block (see `Reference stream`_)
+     - last beat of a block, checked against the block length from release 1.3 on (see `Reference stream`_)
    * - ``ref_tvalid``
      - in
      - 1
@@ -218,7 +218,7 @@ The address wraps from 0xFFF to 0x000.
 Once a read command has been accepted, ``in_tready`` stays low until the last word of its reply has left, so a later command never changes a register that the reply has yet to return, and a second read never meets the first.
 
 Commands are accepted only between stripes.
-A configuration beat that arrives after a stripe's first beat and before its last beat is accepted and discarded, and it sets the sticky error bit of ``STATUS``.
+A configuration beat that arrives after a stripe's first beat and before its last beat is accepted and discarded, and it sets ``STATUS`` bit 0.
 The stripe itself is processed as if the beat had not been sent.
 
 Registers
@@ -238,9 +238,9 @@ The reset value applies after ``core_rst_n``; registers marked "none" keep their
      - Meaning
    * - 0x000
      - ``STATUS``
+     - 1 to 0
      - 0
-     - 0
-     - sticky error, set by a configuration beat inside a stripe; writing 1 clears it
+     - sticky errors, see `STATUS bits`_
    * - 0x001
      - ``PHASES``
      - 4 to 0
@@ -306,6 +306,48 @@ E is 0x000 for trim engine 0 and 0x100 for trim engine 1, and p runs from 0 to `
 Coefficients are signed 8-bit numbers in units of 1/64.
 Tap 0 is the leftmost or topmost tap.
 
+STATUS bits
+~~~~~~~~~~~
+
+Each bit of ``STATUS`` is sticky and has its own clear.
+A write of 1 to one bit leaves the other bit as it is, and a write of 0 changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Set by
+     - Cleared by
+   * - 0
+     - configuration error
+     - a configuration beat inside a stripe
+     - a ``STATUS`` write with data bit 0 set, or ``core_rst_n``
+   * - 1
+     - reference framing error
+     - a reference beat accepted with a wrong ``ref_tlast`` (see `Reference stream`_)
+     - a ``STATUS`` write with data bit 1 set, or ``core_rst_n``
+
+Bit 1 exists from release 1.3 on, that is in the design of ECO 1.
+Release 1.2 does not read ``ref_tlast``, and its bit 1 always reads 0.
+
+Whether a ``STATUS`` read or write sees a bad reference beat depends only on the edges at which the two beats are accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events
+     - Outcome
+   * - bad reference beat accepted at edge t, ``STATUS`` read accepted at edge c
+     - the reply returns bit 1 set when t <= c + 1, and as it was before the beat when t >= c + 2
+   * - bad reference beat accepted at edge t, ``STATUS`` write with data bit 1 accepted at edge w
+     - the bit is set after both when w <= t, and clear when w >= t + 1
+   * - ``STATUS`` read accepted at edge R + 4, the first cycle after a reset
+     - the reply returns bit 1 clear, unless a bad beat is accepted at edge R + 4 or R + 5
+
+The case w = t is a set and a clear in the same cycle, and the set wins.
+The bench run ``ref_framing`` checks both limits of each rule.
+
 Reference stream
 ----------------
 
@@ -342,7 +384,9 @@ A band is 16 rows high except the last band of a stripe, whose height is the rem
 A half block is always the last block of its band and follows a full block.
 A block that starts a stripe also starts a band, so bit 0 is only ever sent with bit 1.
 The flags and the block height define the number of beats in a block, and ``ref_tlast`` must agree with them.
-The block does not read ``ref_tlast``, and an assertion in the RTL checks in simulation that it agrees.
+From release 1.3 on, the block compares ``ref_tlast`` on every accepted beat with that length and sets ``STATUS`` bit 1 when ``ref_tlast`` is high on any beat but the last, the first beat included, or low on the last beat (see `STATUS bits`_).
+It still counts the beats by the flags, so a wrong ``ref_tlast`` changes no output other than a ``STATUS`` readback.
+Release 1.2 does not read ``ref_tlast``.
 ``ref_tready`` is low while the window store location of the next beat is still to be read by the search in progress, and never longer than the rest of that search.
 After the last beat of a block, ``ref_tready`` is low for at least one cycle, until the search has started on that block.
 
@@ -477,6 +521,8 @@ Order where requests meet
      - the read returns the old word; the design never does this in operation
    * - configuration beat inside a stripe
      - accepted, discarded, ``STATUS`` bit 0 set; the stripe is unchanged
+   * - reference framing error and a ``STATUS`` write that clears bit 1, acting in the same cycle
+     - bit 1 is set (release 1.3 on)
    * - configuration write after a read command
      - waits (``in_tready`` low) until the reply's last word has left, so the reply returns the values at the time of the read
    * - read command during a reply

@@ -160,6 +160,8 @@ The motion search finds, for each quarter-scale luma block, the vector (dx, dy) 
 where R is the block's height (16, or 4, 8 or 12 in a stripe's last band), Wb is 16 (8 for a half block), cur is the current block and ref the reference picture around it, both as 8-bit samples.
 Equal sums are resolved in this order: the smaller ``|dx| + |dy|``, the smaller ``|dy|``, the smaller ``|dx|``, negative dy before positive dy, and negative dx before positive dx.
 The engine takes the block shape only from the reference stream's flags, never from the ingress width, because a band's blocks can arrive while the ingress has already moved to another stripe.
+From release 1.3 on, the window loader also compares ``ref_tlast`` on every accepted beat with the end of the block by the flags, and a difference sets ``STATUS`` bit 1 (see the interface specification, section STATUS bits).
+The block shape still comes from the flags alone, so a wrong ``ref_tlast`` changes no search result.
 
 The search steps through nine dy values, the block's rows, and nine pairs of dx values (dx and dx + 1 from dx = -8; the pair at +8 holds the unused offset +9).
 In each step 32 absolute-difference lanes compare the 16 current samples of one row at two offsets, and the 17 sums for the current dy accumulate over the rows.
