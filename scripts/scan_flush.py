@@ -284,8 +284,8 @@ def check_scan_enable(netlist, drivers):
     return reached
 
 
-def cell_models(work, flow_home, vts):
-    # Write the cells' behaviour from their Liberty functions, and the macros as empty shells
+def liberty_files(flow_home, vts):
+    # Find the SS Liberty file of every cell group and threshold voltage
     library = Path(flow_home) / "platforms" / "asap7" / "lib" / "NLDM"
     liberty = []
     for vt in vts:
@@ -294,6 +294,13 @@ def cell_models(work, flow_home, vts):
             if len(found) != 1:
                 raise FlushError(f"expected one {group} {vt} SS Liberty file in {library}, found {len(found)}")
             liberty += found
+    return liberty
+
+
+def cell_models(work, flow_home, vts):
+    # Write the cells' behaviour from their Liberty functions, and the macros as empty shells
+    library = Path(flow_home) / "platforms" / "asap7" / "lib" / "NLDM"
+    liberty = liberty_files(flow_home, vts)
     macros = [library / f"{name}.lib" for name in MACROS]
     for path in macros:
         if not path.is_file():

@@ -7,6 +7,14 @@ module xcheck_tb;
   localparam int RESET_CYCLES = 4;
   localparam int CHECK_CYCLES = 64;
 
+  // A netlist's scan chains end in flops that may hold unreset data, so scan_out is checked on
+  // the RTL only, where it is tied low
+`ifdef NETLIST
+  localparam bit GATE_LEVEL = 1'b1;
+`else
+  localparam bit GATE_LEVEL = 1'b0;
+`endif
+
   logic        core_clk = 1'b0;
   logic        core_rst_n;
 
@@ -116,7 +124,7 @@ module xcheck_tb;
     if ($isunknown(stat_tvalid)) $display("XCHECK cycle %0d: stat_tvalid is %b", cycle, stat_tvalid);
     if ($isunknown(stat_tlast)) $display("XCHECK cycle %0d: stat_tlast is %b", cycle, stat_tlast);
     if ($isunknown(stat_tuser)) $display("XCHECK cycle %0d: stat_tuser is %b", cycle, stat_tuser);
-    if ($isunknown(scan_out)) $display("XCHECK cycle %0d: scan_out is %b", cycle, scan_out);
+    if (!GATE_LEVEL && $isunknown(scan_out)) $display("XCHECK cycle %0d: scan_out is %b", cycle, scan_out);
   endtask
 
   // Start from all X, reset, then watch the idle ports
@@ -134,8 +142,10 @@ module xcheck_tb;
     ref_tdata = 'x;
     ref_tuser = 'x;
     ref_tlast = 1'bx;
-    scan_in = 'x;
+    if (GATE_LEVEL) scan_in = '0;
+    else scan_in = 'x;
 
+    if (GATE_LEVEL) $display("XCHECK netlist: scan_en and scan_in held low, scan_out not checked");
     $display("XCHECK holding core_rst_n low for %0d cycles", RESET_CYCLES);
     repeat (RESET_CYCLES) @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -145,7 +155,7 @@ module xcheck_tb;
 
     $display("XCHECK checking the control outputs for %0d cycles", CHECK_CYCLES);
     for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
-      if ($isunknown(controls) || $isunknown(scan_out)) begin
+      if ($isunknown(controls) || (!GATE_LEVEL && $isunknown(scan_out))) begin
         unknown_cycles++;
         if (unknown_cycles <= 4) report_unknown(cycle);
       end

@@ -179,6 +179,7 @@ It runs the model's unit tests, the four-state reset check, `signoff run --only 
 | `make vectors` | regenerates tests/cases/ from the reference model |
 | `make model-test` | unit tests of the model |
 | `make xcheck` | four-state reset check in Icarus, and its expected failure on a broken copy |
+| `make xcheck-netlist` | the same check on the final netlist, and its expected failure on a copy with one register left unreset |
 | `make function-check` | sign-off's lock, design, bench, coverage and mutant checks |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages, each saving a database in build/pyramid_scaler/ |
 | `make reports` | placed timing and the project's report scripts |
