@@ -216,6 +216,13 @@ xcheck:
 	$(PYTHON) scripts/xcheck_reset.py
 	$(PYTHON) scripts/xcheck_reset.py --patch tests/cases/xcheck_unreset_stat_tuser.patch --expect-unknown stat_tuser
 
+# The same check on the final netlist, and failing on a copy with one flag left unreset
+.PHONY: xcheck-netlist
+xcheck-netlist:
+	$(PYTHON) scripts/xcheck_reset.py --netlist $(BUILD)/6_final.v --vt $(FINAL_VT)
+	$(PYTHON) scripts/xcheck_reset.py --netlist $(BUILD)/6_final.v --vt $(FINAL_VT) \
+	  --netlist-edit tests/cases/xcheck_netlist_unreset.py --expect-unknown stat_tuser
+
 BENCH_WORK ?= $(BUILD)/bench
 
 # Run the testbench on every case and report its latency, throughput and search figures. The
@@ -258,7 +265,9 @@ ci:
 	$(MAKE) --no-print-directory test-floorplan-check
 	@echo "ci: bus power report on a missing and a broken activity file"
 	$(MAKE) --no-print-directory test-bus-power
-	@echo "ci: 6 passed, 0 failed"
+	@echo "ci: ECO 1 sign-off lock, design and bench on the patched copy"
+	$(MAKE) --no-print-directory eco1-function-check
+	@echo "ci: 7 passed, 0 failed"
 
 # ---------------------------------------------------------------- back end and scan simulation
 
@@ -266,6 +275,10 @@ ci:
 -include flow/scan.mk
 -include flow/views.mk
 -include flow/bus.mk
+
+# ---------------------------------------------------------------- ECO 1
+
+include eco/eco1.mk
 
 # ---------------------------------------------------------------- sign-off
 
@@ -308,6 +321,7 @@ signoff:
 	$(MAKE) --no-print-directory bench-figures || failed="$$failed bench-figures"; \
 	$(MAKE) --no-print-directory test-bench-figures || failed="$$failed test-bench-figures"; \
 	$(MAKE) --no-print-directory xcheck || failed="$$failed xcheck"; \
+	$(MAKE) --no-print-directory xcheck-netlist || failed="$$failed xcheck-netlist"; \
 	$(MAKE) --no-print-directory final-reports || failed="$$failed final-reports"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \

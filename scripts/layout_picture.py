@@ -43,6 +43,10 @@ UNASSIGNED = ("no unit found", 0xf0f0f0)
 NON_UNITS = [label for label, _, _ in FLOW_GROUPS] + [TAPS[0], UNASSIGNED[0]]
 MACRO_COLOUR = 0x202020
 PIN_COLOUR = 0xc00000
+MARK_COLOUR = 0xff00ff
+
+# Marked cells are drawn as squares this much wider than the cell on each side, to be seen at all
+MARK_MARGIN_UM = 0.9
 
 # KLayout's plain stick font, which scales with the view and has lower case
 TEXT_FONT = 2
@@ -252,6 +256,10 @@ def draw_design(args):
     for key in legend:
         canvas.layer(key, fill=colours[key])
     canvas.layer("macro", fill=0xffffff, frame=MACRO_COLOUR, width=2)
+    marked = [box for name, _, _, box, _ in cells if args.mark and re.search(args.mark, name)]
+    if args.mark and not marked:
+        fail(f"no cell name matches {args.mark}")
+    canvas.layer("mark", fill=MARK_COLOUR, frame=0x000000, width=1)
     canvas.layer("die", frame=0x000000, width=2)
     canvas.layer("pin", fill=PIN_COLOUR)
     canvas.layer("line", fill=0x606060)
@@ -261,6 +269,12 @@ def draw_design(args):
     for (_, _, _, box, _), group in zip(cells, groups):
         if group is not None:
             canvas.box(group, box)
+
+    # Draw the marked cells over the others
+    for box in marked:
+        centre = box.center()
+        half = max(box.width(), box.height()) / 2 + MARK_MARGIN_UM
+        canvas.box("mark", db.DBox(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 
     # Draw the macros with their names along them
     name_size = 1.6
@@ -309,6 +323,8 @@ def draw_design(args):
     # Write the legend below the die, column by column
     entries = [(key, f"{key} {counts[key]:,}") for key in legend]
     entries.append(("macro", f"SRAM macros {len(macros)}"))
+    if marked:
+        entries.append(("mark", f"{args.mark_label} {len(marked):,}"))
     columns = 4
     rows = -(-len(entries) // columns)
     column_width = die.width() / columns
@@ -405,6 +421,8 @@ def main():
     parser.add_argument("--cells", help="keep the cell and pin dump in this file")
     parser.add_argument("--run", help="run name for the picture, by default the input's folder")
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--mark", help="regular expression; cells whose names match are marked")
+    parser.add_argument("--mark-label", default="marked cells", help="legend text of the marked cells")
     args = parser.parse_args()
     os.makedirs(os.path.dirname(os.path.abspath(args.png_file)), exist_ok=True)
     if args.gds:
