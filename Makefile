@@ -308,8 +308,9 @@ layout-picture:
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/6_final.odb doc/images/layout.png
 
 # Rebuild everything to GDS and the hand-off views, run the sign-off command, then the project's
-# own checks. The views come first, because sign-off compares the committed ones with them.
-# Every step runs even when an earlier one fails, and the target fails if any did.
+# own checks, and then the same for ECO 1 on the final database. The views come first, because
+# sign-off compares the committed ones with them. Every step runs even when an earlier one
+# fails, and the target fails if any did.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory gds
@@ -324,5 +325,6 @@ signoff:
 	$(MAKE) --no-print-directory xcheck-netlist || failed="$$failed xcheck-netlist"; \
 	$(MAKE) --no-print-directory final-reports || failed="$$failed final-reports"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory eco1-signoff || failed="$$failed eco1-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
