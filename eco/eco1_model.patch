@@ -257,7 +257,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  class Case:
-@@ -315,8 +317,124 @@
+@@ -315,8 +317,133 @@
      return case
  
  
@@ -346,6 +346,15 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    meeting(streams.idle(100) + status_read() + status_write(0x3) + status_read() + settle(),
 +            framing_block(case, 4, early=[0]))
 +
++    # first beat high held with ref_tready low after a last beat at t = 56, read at c = 56
++    meeting(status_read(55) + settle(), framing_block(case, 4) + framing_block(case, 4, early=[0]))
++
++    # the held beat's error, then bad beats at c + 1 and c + 2 for a read at c = 50
++    reads = status_read() + status_write(0x2, 40) + status_read(7) + streams.idle(16)
++    # three words from STATUS, whose count field has bit 1 set
++    reads += streams.packet([streams.read(0x000, 3)]) + status_read() + status_write(0x2) + status_read() + settle()
++    meeting(reads, framing_block(case, 4, early=[50, 51]))
++
 +    # same stimulus with right and wrong framing
 +    hcoef, vcoef = smooth(phases, 0.75)
 +    case.ingress += streams.meet() + streams.packet(
@@ -383,7 +392,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  # File writer
-@@ -325,16 +443,18 @@
+@@ -325,16 +452,18 @@
      path.write_text("\n".join(hex_lines(words, digits)) + "\n")
  
  
@@ -406,7 +415,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def estimated_cycles(case, expected):
-@@ -343,16 +463,23 @@
+@@ -343,16 +472,23 @@
      ingress += sum(stripe.width + 32 for stripe in expected.stripes)
      ingress += READBACK_CYCLES_PER_WORD * len(expected.readback)
      reference = sum(item.gap + 1 for item in case.reference)
@@ -646,7 +655,7 @@ diff -ruN a/model/streams.py b/model/streams.py
 diff -ruN a/tests/model/test_framing.py b/tests/model/test_framing.py
 --- a/tests/model/test_framing.py
 +++ b/tests/model/test_framing.py
-@@ -0,0 +1,118 @@
+@@ -0,0 +1,136 @@
 +# Reference framing error tests
 +
 +import numpy as np
@@ -730,6 +739,24 @@ diff -ruN a/tests/model/test_framing.py b/tests/model/test_framing.py
 +    second[0].hold = True
 +    ingress = read() + streams.idle(64) + streams.meet() + streams.idle(100) + read()
 +    assert status_reads(ingress, block() + second) == [0, 2]
++
++
++def test_read_of_three_words_from_status():
++    # the count field of a three-word read has bit 1 set, and only the STATUS word carries the bit
++    ingress = streams.idle(200) + streams.packet([streams.read(0x000, 3)]) + streams.idle(64) + read()
++    assert status_reads(ingress, block(early=[3])) == [2, PHASES, 0, 2]
++
++
++def test_first_beat_held_after_a_last_beat():
++    # read at the edge of a last beat, t = 56, and the next block's bad first beat waits at least a cycle
++    after = block(seed=2)
++    after[0].hold = True
++    ingress = read(55) + streams.idle(64) + streams.meet() + read()
++    assert status_reads(ingress, block() + block(early=[0], seed=3) + after) == [0, 2]
++
++    # a cycle later the order is unknown
++    with pytest.raises(framing.OrderUnknown):
++        status_reads(read(56), block() + block(early=[0], seed=3))
 +
 +
 +def test_reset_with_reference_needs_a_meeting():
