@@ -17,12 +17,18 @@ ECO1_REGISTERS := u_motion.u_loader.framing_error u_config.framing_q u_config.fe
 ECO1_PORT_REGISTERS      := u_motion.u_loader.framing_error
 ECO1_PORT_CLOCK_REGISTER := u_motion.u_loader.expect_first
 
+# Rounds of detailed routing, each with its iteration limit; a round that leaves violations
+# frees the nets that they name for the next
+ECO1_ROUTE_ROUNDS     := 5
+ECO1_ROUTE_ITERATIONS := 30
+
 ECO1_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
 
 ECO1_ENV = BUILD_DIR=$(ECO1_DIR) ECO_START=../$(RUN)/6_final.odb ECO_START_SPEF=$(abspath $(BUILD))/6_final.spef \
   ECO_CONES=$(ECO1_DIR)/cones.tcl ECO_PORT_REGISTERS="$(ECO1_PORT_REGISTERS)" \
-  ECO_PORT_CLOCK_REGISTER=$(ECO1_PORT_CLOCK_REGISTER) $(FINAL_ENV)
+  ECO_PORT_CLOCK_REGISTER=$(ECO1_PORT_CLOCK_REGISTER) ECO_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) \
+  ECO_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) $(FINAL_ENV)
 
 # Run a stage script on the ECO's folder with its own log
 define run_eco1_stage
@@ -76,7 +82,8 @@ $(ECO1)/cones.tcl: $(ECO1)/synth.v eco/cones.py eco/eco1.mk
 
 ECO1_STAGE_INPUTS = $(BACKEND_INPUTS) flow/scripts/load.tcl
 ECO1_SETTINGS = $(FINAL_SETTINGS) PORT_BUFFER=$(PORT_BUFFER) SCAN_CHAINS=$(SCAN_CHAINS) \
-  ECO1_PORT_REGISTERS=$(ECO1_PORT_REGISTERS) ECO1_PORT_CLOCK_REGISTER=$(ECO1_PORT_CLOCK_REGISTER)
+  ECO1_PORT_REGISTERS=$(ECO1_PORT_REGISTERS) ECO1_PORT_CLOCK_REGISTER=$(ECO1_PORT_CLOCK_REGISTER) \
+  ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS)
 
 $(ECO1)/hash/eco1.sha: FORCE | $(BUILD)/6_final.odb $(ECO1)/cones.tcl
 	$(call content_hash,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO1)/cones.tcl eco/eco1.tcl \
@@ -147,6 +154,10 @@ eco1-xcheck: $(ECO1)/6_final.odb
 eco1-function-check: $(ECO1_SOURCE)/applied
 	signoff run $(ECO1_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/eco1_function
 
+# Extra arguments of the ECO's sign-off run. The ECO's first full run records its reference
+# figures (--record) while the base's run is held to release 1.2's.
+ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 # Build the ECO on the base's final database, its views, then run the sign-off command and the
 # project's own checks on it. Every step runs even when an earlier one fails.
 .PHONY: eco1-signoff
@@ -154,7 +165,7 @@ eco1-signoff:
 	$(MAKE) --no-print-directory eco1-gds
 	@failed=""; \
 	$(MAKE) --no-print-directory eco1-views || failed="$$failed eco1-views"; \
-	signoff run $(ECO1_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/pyramid_scaler_eco1 || failed="$$failed eco1-signoff"; \
+	signoff run $(ECO1_CONFIG) -j 8 $(ECO1_SIGNOFF_ARGS) --out build/signoff/pyramid_scaler_eco1 || failed="$$failed eco1-signoff"; \
 	$(MAKE) --no-print-directory eco1-scan-flush || failed="$$failed eco1-scan-flush"; \
 	$(MAKE) --no-print-directory eco1-test-scan-flush || failed="$$failed eco1-test-scan-flush"; \
 	$(MAKE) --no-print-directory eco1-final-reports || failed="$$failed eco1-final-reports"; \

@@ -483,40 +483,58 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
-# The router can stop on a pin of an untouched net that finds no access point beside kept
-# wires (DRT-1231). The wires of every net on that pin's cell are then destroyed as well, and
-# the route is run again.
+# Route in rounds. The router keeps every other wire as it is, so it can stop on a pin of an
+# untouched net that finds no access point beside kept wires (DRT-1231), or leave violations
+# against kept wires that it may not move. The wires of the nets on that pin's cell, or of every
+# net that a violation names, are then destroyed as well, and the next round routes them again.
 set rerouted [dict keys $changed]
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $reports/detail_route_$attempt.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $reports/drc.rpt -or_seed 1 -verbose 1}} message]} {
+proc destroy_wire {net} {
+  global rerouted
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    lappend rerouted [$net getName]
+  }
+}
+
+set rounds $::env(ECO_ROUTE_ROUNDS)
+for {set round 1} {$round <= $rounds} {incr round} {
+  set route_log $reports/detail_route_$round.log
+  set route [list detailed_route -output_drc $reports/drc_$round.rpt -or_seed 1 -verbose 1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+  if {[catch {tee -file $route_log $route} message]} {
+    set input [open $route_log]
+    set found [regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $input] -> blocked]
+    close $input
+    if {!$found} {
+      write_db $::env(BUILD_DIR)/eco1-failed.odb
+      error "eco1: detailed route stopped: $message"
+    }
+    set inst [$block findInst $blocked]
+    if {$inst eq "NULL"} {
+      error "eco1: the router names a cell $blocked that is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      destroy_wire [$iterm getNet]
+    }
+    puts "eco1: round $round stopped at a pin of $blocked, whose nets are routed again"
+    continue
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts "eco1: round $round left $violations violations"
+  if {$violations == 0} {
     break
   }
-  set input [open $route_log]
-  set found [regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} [read $input] -> blocked]
+  set input [open $reports/drc_$round.rpt]
+  set named [lsort -unique [regexp -all -inline {net:\S+} [read $input]]]
   close $input
-  if {!$found || $attempt == 4} {
-    write_db $::env(BUILD_DIR)/eco1-failed.odb
-    error "eco1: detailed route stopped: $message"
+  foreach name $named {
+    destroy_wire [$block findNet [string range $name 4 end]]
   }
-  set inst [$block findInst $blocked]
-  if {$inst eq "NULL"} {
-    error "eco1: the router names a cell $blocked that is not in the database"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend rerouted [$net getName]
-    }
-  }
-  puts "eco1: route attempt $attempt stopped at a pin of $blocked, whose nets are routed again"
+  puts "eco1: [llength $named] nets named by the violations are routed again"
 }
-set violations [drt::detailed_route_num_drvs]
-puts "eco1: detailed route left $violations violations"
-if {$violations || ![design_is_routed]} {
+if {$round > $rounds || ![design_is_routed]} {
   write_db $::env(BUILD_DIR)/eco1-failed.odb
-  error "detailed route left $violations violations or unrouted nets"
+  error "eco1: detailed route left violations or unrouted nets after $rounds rounds"
 }
 
 # List what the stage changed, for the run record
@@ -526,4 +544,4 @@ foreach {file names} [list added_cells.txt [lmap inst $new_cells {$inst getName}
   puts $output [join $names "\n"]
   close $output
 }
-write_db $::env(BUILD_DIR)/eco1_routed.odb
+write_db $::env(BUILD_DIR)/5_4_vt_swap.odb
