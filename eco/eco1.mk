@@ -40,6 +40,10 @@ define run_eco1_stage
 	@tail -n 1 $(ECO1)/logs/$(1).log
 endef
 
+# The ECO's targets reuse the base's by running make on the ECO's folder (RUN=eco1), where the
+# rules below would name the same files as the base's and call themselves, so they are left out
+ifneq ($(RUN),$(ECO1_RUN))
+
 # ---------------------------------------------------------------- patched copy
 
 ECO1_COPIED = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv model/*.py model/*.rst tests/model/*.py))
@@ -179,3 +183,5 @@ eco1-signoff:
 eco1-layout-picture: $(ECO1)/6_final.odb
 	$(PYTHON) scripts/layout_picture.py $(ECO1)/6_final.odb doc/images/layout_eco1.png --run eco1 \
 	  --mark '^eco1_|framing|^ref_tlast_input_buffer$$' --mark-label "ECO 1 cells"
+
+endif
