@@ -18,9 +18,12 @@ ECO1_PORT_REGISTERS      := u_motion.u_loader.framing_error
 ECO1_PORT_CLOCK_REGISTER := u_motion.u_loader.expect_first
 
 # Rounds of detailed routing, each with its iteration limit; a round that leaves violations
-# frees the nets that they name for the next
-ECO1_ROUTE_ROUNDS     := 5
-ECO1_ROUTE_ITERATIONS := 30
+# frees, for the next, every net whose global route passes within the window around one.
+# ECO1_ROUTE_ALL = 1 routes the whole block again from its global route instead.
+ECO1_ROUTE_ROUNDS     ?= 5
+ECO1_ROUTE_ITERATIONS ?= 30
+ECO1_ROUTE_WINDOW_UM  ?= 2
+ECO1_ROUTE_ALL        ?= 0
 
 ECO1_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
@@ -28,7 +31,8 @@ ECO1_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_22
 ECO1_ENV = BUILD_DIR=$(ECO1_DIR) ECO_START=../$(RUN)/6_final.odb ECO_START_SPEF=$(abspath $(BUILD))/6_final.spef \
   ECO_CONES=$(ECO1_DIR)/cones.tcl ECO_PORT_REGISTERS="$(ECO1_PORT_REGISTERS)" \
   ECO_PORT_CLOCK_REGISTER=$(ECO1_PORT_CLOCK_REGISTER) ECO_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) \
-  ECO_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) $(FINAL_ENV)
+  ECO_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO_ROUTE_WINDOW_UM=$(ECO1_ROUTE_WINDOW_UM) \
+  ECO_ROUTE_ALL=$(ECO1_ROUTE_ALL) $(FINAL_ENV)
 
 # Run a stage script on the ECO's folder with its own log
 define run_eco1_stage
@@ -87,7 +91,8 @@ $(ECO1)/cones.tcl: $(ECO1)/synth.v eco/cones.py eco/eco1.mk
 ECO1_STAGE_INPUTS = $(BACKEND_INPUTS) flow/scripts/load.tcl
 ECO1_SETTINGS = $(FINAL_SETTINGS) PORT_BUFFER=$(PORT_BUFFER) SCAN_CHAINS=$(SCAN_CHAINS) \
   ECO1_PORT_REGISTERS=$(ECO1_PORT_REGISTERS) ECO1_PORT_CLOCK_REGISTER=$(ECO1_PORT_CLOCK_REGISTER) \
-  ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS)
+  ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
+  ECO1_ROUTE_WINDOW_UM=$(ECO1_ROUTE_WINDOW_UM) ECO1_ROUTE_ALL=$(ECO1_ROUTE_ALL)
 
 $(ECO1)/hash/eco1.sha: FORCE | $(BUILD)/6_final.odb $(ECO1)/cones.tcl
 	$(call content_hash,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO1)/cones.tcl eco/eco1.tcl \

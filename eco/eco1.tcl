@@ -485,8 +485,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # Route in rounds. The router keeps every other wire as it is, so it can stop on a pin of an
 # untouched net that finds no access point beside kept wires (DRT-1231), or leave violations
-# against kept wires that it may not move. The wires of the nets on that pin's cell, or of every
-# net that a violation names, are then destroyed as well, and the next round routes them again.
+# against kept wires. The wires of the nets on that pin's cell, or of every net whose global
+# route passes within the window around a violation, are then destroyed as well, and the next
+# round routes them again. Freeing only the nets that the violations name gave the same 125
+# violations again, since the router then finds the same paths between the same kept wires.
 set rerouted [dict keys $changed]
 proc destroy_wire {net} {
   global rerouted
@@ -494,6 +496,58 @@ proc destroy_wire {net} {
     odb::dbWire_destroy [$net getWire]
     lappend rerouted [$net getName]
   }
+}
+
+# Destroy every signal wire, for a route of the whole block from its global route
+if {$::env(ECO_ROUTE_ALL)} {
+  foreach net [$block getNets] {
+    destroy_wire $net
+  }
+  puts "eco1: every signal net is routed again"
+}
+
+# List the nets whose global route crosses a box, with the boxes sorted into 10 um bins
+proc nets_near {boxes} {
+  global block dbu
+  set bin [expr {10 * $dbu}]
+  set bins {}
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+      for {set y [expr {$y0 / $bin}]} {$y <= $y1 / $bin} {incr y} {
+        dict lappend bins $x,$y $area
+      }
+    }
+  }
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set hit 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $bin}]} {!$hit && $x <= [$box xMax] / $bin} {incr x} {
+        for {set y [expr {[$box yMin] / $bin}]} {!$hit && $y <= [$box yMax] / $bin} {incr y} {
+          if {![dict exists $bins $x,$y]} {
+            continue
+          }
+          foreach area [dict get $bins $x,$y] {
+            lassign $area x0 y0 x1 y1
+            if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  return $found
 }
 
 set rounds $::env(ECO_ROUTE_ROUNDS)
@@ -525,12 +579,22 @@ for {set round 1} {$round <= $rounds} {incr round} {
     break
   }
   set input [open $reports/drc_$round.rpt]
-  set named [lsort -unique [regexp -all -inline {net:\S+} [read $input]]]
+  set markers [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read $input]]
   close $input
-  foreach name $named {
-    destroy_wire [$block findNet [string range $name 4 end]]
+  set window [expr {$::env(ECO_ROUTE_WINDOW_UM) * $dbu}]
+  set boxes {}
+  foreach {all x0 y0 x1 y1} $markers {
+    lappend boxes [list [expr {round($x0 * $dbu - $window)}] [expr {round($y0 * $dbu - $window)}] \
+      [expr {round($x1 * $dbu + $window)}] [expr {round($y1 * $dbu + $window)}]]
   }
-  puts "eco1: [llength $named] nets named by the violations are routed again"
+  set near [nets_near $boxes]
+  if {![llength $near]} {
+    error "eco1: no routed net has a global route near the violations"
+  }
+  foreach net $near {
+    destroy_wire $net
+  }
+  puts "eco1: [llength $near] nets within $::env(ECO_ROUTE_WINDOW_UM) um of [llength $boxes] violations are routed again"
 }
 if {$round > $rounds || ![design_is_routed]} {
   write_db $::env(BUILD_DIR)/eco1-failed.odb
