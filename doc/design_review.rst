@@ -145,8 +145,8 @@ The plan was then fixed as the table gives.
    * - E3
      - Rerouting a clock leaf that gains a sink moves the arrival at its other sinks, 24 port registers on the reference leaf, and adds loads to the loader registers.
      - medium
-     - The stage reports every sink's arrival on the changed clock nets before and after; sign-off judges the port band, hold and slew at every register, and the final reports judge register fan-out.
-     - ECO sign-off, ``clocks`` and ``slack``; ``make eco1-final-reports``
+     - ``make clock-report`` and ``make eco1-clock-report`` give every port register's arrival before and after; sign-off judges the port band, hold and slew at every register, and the final reports judge register fan-out.
+     - ECO sign-off, ``clocks`` and ``slack``; ``make eco1-clock-report``, ``make eco1-final-reports``
    * - E4
      - A block with a wrong number of beats misaligns the loader, so later blocks set the bit again and the plan gave no outcome for a well-framed block after such an error or for a reset inside a block.
      - medium

@@ -118,7 +118,7 @@ The other new registers take the nearest leaf whose tree reaches ``core_clk`` th
 The pin gets an input buffer like every other input.
 
 Routing a new sink onto a leaf reroutes the leaf's net, which moves the clock arrival at its other sinks by a few picoseconds.
-The stage reports the arrival at every sink of a changed clock net before and after, and sign-off judges the port band, hold and slew at every register.
+``make clock-report`` and ``make eco1-clock-report`` give every port register's arrival before and after, and sign-off judges the port band, hold and slew at every register.
 
 Scan and reset
 --------------
@@ -142,7 +142,9 @@ The ECO stage starts from release 1.2's final database as ``make`` builds it, an
 5. Place the new cells near their connections, with every start cell locked, and legalize only the new cells.
 6. Connect the clocks as above, and stitch the scan chains.
 7. Destroy the wires of every net whose pins changed, finish the incremental global route, and route in detail.
-8. Time the paths through the changed nets, repair those alone where needed, fill, and write the database, GDS and views.
+   The router keeps every other wire where it is, and can neither move a kept wire nor always reach a pin beside one.
+   A round that stops on a pin without an access point (DRT-1231), or ends with violations, frees the nets on that pin's cell or the nets that the violations name, and the next round routes them as well.
+8. Fill and write the final database, netlist and parasitics with release 1.2's own finish script, then time the paths through the new cells at both corners and stop on any miss.
 
 Sign-off
 --------

@@ -19,11 +19,14 @@ ECO1_PORT_CLOCK_REGISTER := u_motion.u_loader.expect_first
 
 # Rounds of detailed routing, each with its iteration limit; a round that leaves violations
 # frees, for the next, every net whose global route passes within the window around one.
-# ECO1_ROUTE_ALL = 1 routes the whole block again from its global route instead.
+# ECO1_ROUTE_ALL = 1 routes the whole block again from its global route first, as release 1.2's
+# eco stage does. It is the default, because routing only the touched nets kept the same 125
+# violations against kept wires in every round, even with 4,258 nets near them freed
+# (runs/eco1_framing.rst).
 ECO1_ROUTE_ROUNDS     ?= 5
 ECO1_ROUTE_ITERATIONS ?= 30
 ECO1_ROUTE_WINDOW_UM  ?= 2
-ECO1_ROUTE_ALL        ?= 0
+ECO1_ROUTE_ALL        ?= 1
 
 ECO1_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)

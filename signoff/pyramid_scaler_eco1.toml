@@ -55,14 +55,14 @@ names = ["stat_tdata[55]", "stat_tdata[56]", "stat_tdata[57]", "stat_tdata[58]",
 reason = "bits 55 to 63 of a statistics word are 0 in every record type"
 
 # The layout starts from release 1.2's final database as make builds it. The ECO stage removes
-# the cells of rb_word_q[1]'s old cone that drive nothing once the new cone is in, and adds
-# three registers to the clock tree's leaves.
+# the two cells of rb_word_q[1]'s old cone that drive nothing once the new cone is in, and hangs
+# its three new registers on leaves of the clock tree.
 [frozen]
 start = "build/pyramid_scaler/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-except = []
-reason = "the old cone cells of rb_word_q[1] drive nothing after the change and are removed"
+except = ["_082034_", "_082035_", "*framing*"]
+reason = "the old cone cells of rb_word_q[1] drive nothing after the change and are removed; the new registers framing_error, framing_q and fetched_framing_q are new sinks of the clock tree"
 
 # Bounds on the change, set from the patched RTL's synthesized cones before the ECO stage ran:
 # 86 cone cells and 3 registers, one input buffer for ref_tlast, and room for 10 repair cells
