@@ -353,3 +353,21 @@ runs/signoff.csv holds sign-off's reference figures of run full7 (release 1.2), 
      - none
      - 0 (router and the kit's DRC deck)
      - 56,262 cells placed; insertion 303.1 ps, skew 53.5 ps; 599 hold buffers; 60.13 mW
+   * - eco1 trials, touched nets (runs/eco1_framing.rst)
+     - main checkout from full7's final database, a0c60a7 and 7e53f93, 6 threads
+     - ECO detailed route
+     -
+     -
+     -
+     -
+     - DRT-1231 stop, then 125 router violations in every round
+     - not finished
+   * - eco1 (runs/eco1_framing.rst)
+     - clean checkout, release 1.2 rebuilt at f291cf7, ECO stage at 7e53f93 with ECO1_ROUTE_ALL = 1, 8 threads
+     - ECO final database and sign-off
+     - +4.2
+     - 0
+     - +21.2 SS, +7.3 FF
+     - none
+     - 0 (router and the kit's DRC deck)
+     - 56,346 cells placed; 86 added, 2 removed, 27,727 nets rerouted; 60.14 mW

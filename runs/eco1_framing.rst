@@ -1,0 +1,102 @@
+ECO 1, reference framing error
+==============================
+
+ECO 1 adds ``STATUS`` bit 1 (doc/eco1.rst) as a layout stage on release 1.2's final database.
+The clean checkout built release 1.2 again from an empty build folder at commit f291cf7, at
+eight threads, and its final DEF came out byte for byte equal to run full7's. The ECO's stages
+then ran in that checkout at later commits of main, each found current by content.
+
+Cones and placement
+-------------------
+
+The patched RTL, synthesized with the frozen settings, gives 55,724 cells (release 1.2: 55,572).
+``eco/cones.py`` takes the fan-in cones of the four changed registers from it::
+
+   cones: 4 registers, 82 cone cells, 61 cone inputs
+
+The stage creates them, three scan flops and one input buffer for ``ref_tlast``, and removes the
+two cells of ``rb_word_q[1]``'s old cone that then drive nothing::
+
+   eco1: 2 old cone cells removed: _082035_ _082034_
+   eco1: u_motion.u_loader.framing_error$_SDFF_PP0_ clocked from clknet_leaf_13_clock_root_regs (25 sinks)
+   eco1: 86 cells added, 0 resized, 0 moved, 2 removed, 153 nets to route
+
+The port register takes the leaf of ``expect_first``, and the two new configuration registers the
+nearest leaves of the ungated tree. Each new register is stitched in after a chained register on
+its own leaf.
+
+Routing
+-------
+
+Routing only the touched nets did not close. Each trial started from the same placed state.
+
+.. table:: Routing trials
+
+   =====================  ============================================  ====================================
+   Trial                  Nets routed again                             Result
+   =====================  ============================================  ====================================
+   touched nets           the 153 (157 with the draft netlist) nets     stopped on DRT-1231 at
+                          whose pins changed                            ``u_config.e1_origin_y_chroma[6]/SE``
+   rounds, named nets     as above, then each round the nets on the     125 violations in rounds 2 and 3,
+                          blocked pin's cell and the nets that the      the same markers each time (142 in
+                          violations name                               the clean checkout)
+   rounds, 2 um window    then every net whose global route comes       125 violations again after 4,258
+                          within 2 um of a violation                    nets were freed
+   whole block            every signal net, from the incremental        0 violations in one round
+                          global route, as release 1.2's eco stage
+   =====================  ============================================  ====================================
+
+The violations were shorts and end-of-line spacing between rerouted nets and kept wires and pins,
+for example ``_000797_`` (``ref_tready``'s register output, which gains loads) against pins of
+``u_motion.read_data_odd[28]`` on M3. The router's own check on release 1.2's final database, with
+nothing changed, already reports 238 markers of its spacing and end-of-line rules that the sign-off deck does
+not flag. The whole-block route is now the default (``ECO1_ROUTE_ALL = 1``). It reroutes 27,727
+nets against the ECO's own goal of 250, which signoff/pending lists.
+
+Figures
+-------
+
+Sign-off of the ECO configuration on the routed ECO (``build/signoff/eco1_all``), against
+release 1.2's run full7:
+
+.. table:: Release 1.2 and ECO 1
+
+   ================================  ===============  ===============
+   Figure                            full7 (1.2)      ECO 1
+   ================================  ===============  ===============
+   setup at SS, TT, FF (ps)          +11.0, +170.4,   +4.2, +168.9,
+                                     +240.0           +241.7
+   hold at SS, TT, FF (ps)           +23.9, +15.2,    +21.2, +14.5,
+                                     +6.0             +7.3
+   shift setup at SS (ns)            4.07             4.06
+   register clock slew at TT (ps)    48.7             52.3
+   clock skew, port registers (ps)   53.5, 26.6       56.1, 27.5
+   workload power (mW)               60.13            60.14
+   static IR drop                    1.33%            1.33%
+   placed cells                      56,262           56,346
+   cells added, removed, resized,    -                86, 2, 0, 0
+   moved
+   nets rerouted                     -                27,727
+   ================================  ===============  ===============
+
+That run failed ``frozen`` on the two removed cells, which the configuration at the time did not
+except, ``goals`` on the rerouted nets, and ``rebuilt`` and ``record``, which had no committed
+views or recorded figures yet. Every other check passed, bench figures 4.0, 1,370 and 9 included.
+
+Probe of the new logic
+----------------------
+
+Sign-off's mutant draw over the patched RTL put no mutant in the new logic. Eleven one-line
+mutants of it were run by hand against ``ref_framing``: the ``STATUS`` decode dropped or widened
+to 0x001, ``accept`` replaced by ``ref_tvalid`` or ``ref_tready``, the clear decoded from data
+bit 0 or from any command, the clear winning over the set, no reset of ``framing_q``, only one
+side of the comparison, and the set masked while the pulse is high. Four passed the first
+version of the run. The run now holds a bad first beat while ``ref_tready`` is low across a read,
+puts bad beats at c + 1 and c + 2 of one read, and reads three words from ``STATUS``, and all
+eleven fail it.
+
+Not done
+--------
+
+Incremental routing of the touched nets alone was not made to work, so the change is not
+metal-limited below M8.
