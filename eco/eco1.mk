@@ -135,7 +135,7 @@ eco1-gds: $(ECO1)/6_final.gds
 # ---------------------------------------------------------------- views and project checks
 
 # The base's targets, run on the ECO's folder without remaking its final database
-ECO1_MAKE = $(MAKE) --no-print-directory RUN=$(ECO1_RUN) THREADS=$(THREADS) \
+ECO1_MAKE = $(MAKE) --no-print-directory RUN=$(ECO1_RUN) VIEW_RUN=$(ECO1_RUN) THREADS=$(THREADS) \
   -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.gds
 
 .PHONY: eco1-views eco1-scan-flush eco1-test-scan-flush eco1-final-reports eco1-clock-report eco1-xcheck

@@ -70,10 +70,43 @@ Closed:
 - The north-edge bus analysis by switching power (runs/bus_spacing.rst), with the double-spacing rule not kept.
 
 Open:
-- signoff/pending lists nothing.
+- ECO 1 (STATUS bit 1) is built and signed off but for its goal on rerouted nets: 27,727 against 250, listed in signoff/pending, so release 1.3 is not made (see ECO 1 below).
 - The tree builder left one clock gate of 263 to 372 unconnected in every trial of the gated-SRAM netlist (the same gate each time), and the clock stage reconnects it to the nearest leaf net of its kind and logs it; the cause in the tree builder is not known.
 - Six leaves of the tree over the clock gates, BUFx12f from the clock stage, read 70.8 to 87.0 ps at SS at the gates' clock pins once routed (run full7's eco stage). Sign-off's slew limit covers register clock pins, and timing counts these slews, but no buffer master brought such leaves under 65 ps on run full6's route.
 - The worst setup paths now run from `u_config.e0_source` into the trim engines' products through about 25 gates within 20 um; more margin there needs shallower logic in the RTL.
+
+## ECO 1: STATUS bit 1, and why release 1.3 is not made
+
+ECO 1 adds `STATUS` bit 1, a sticky reference framing error, as a functional change on release 1.2's routed database (doc/eco1.rst, runs/eco1_framing.rst).
+Release 1.2's RTL, flow and bench stay locked, and `make` still rebuilds its database byte for byte; the change is a set of patches in eco/ and a layout stage.
+Release 1.3 is not made, because the ECO's own goal on rerouted nets is missed (signoff/pending), and release 1.2 stays the release.
+
+| At the ports and registers | Release 1.2 | ECO 1 |
+| --- | --- | --- |
+| `ref_tlast` | not read; no timing arc | read by the port register `u_motion.u_loader.framing_error`; setup and hold arcs to `core_clk` |
+| `STATUS` bit 1 | reads 0 | reference framing error, sticky; a write with data bit 1 clears it, the set wins a tie, `core_rst_n` resets it |
+| New registers | | `u_motion.u_loader.framing_error`, `u_config.framing_q`, `u_config.fetched_framing_q`, all scan flops on existing chains |
+| Changed register | | `u_config.rb_word_q[1]` takes `fetched_value_q[1] \| fetched_framing_q` |
+
+The figures come from sign-off of the ECO configuration on the ECO built in a clean checkout (release 1.2 rebuilt at f291cf7, the ECO stage at 7e53f93 with the whole-block route), against run full7:
+
+| Figure | Release 1.2 (full7) | ECO 1 |
+| --- | --- | --- |
+| Setup at SS, TT, FF | +11.0, +170.4, +240.0 ps | +4.2, +168.9, +241.7 ps |
+| Hold at SS, TT, FF | +23.9, +15.2, +6.0 ps | +21.2, +14.5, +7.3 ps |
+| Register clock slew at TT | 48.7 ps | 52.3 ps |
+| Clock skew, port registers from the mean | 53.5, 26.6 ps | 56.1, 27.5 ps |
+| Workload power (estimate) | 60.13 mW | 60.14 mW |
+| Cells added, removed, resized, moved | | 86, 2, 0, 0 |
+| Nets rerouted | | 27,727 (goal: at most 250) |
+| Layers unchanged | | M8 and M9 |
+| Bench figures | 4.0, 1,370, 9 | 4.0, 1,370, 9 |
+
+Routing only the nets that the change touched left the same 125 router violations against kept wires in every round, even with 4,258 nearby nets freed, so the stage routes every signal net again from its global route, as release 1.2's own eco stage does.
+That met every sign-off bar but the goal on rerouted nets, which was set from the patch's size before the stage ran and is kept.
+
+To rebuild release 1.2, run `make gds` (or `make signoff`) on a clean checkout; to build ECO 1 on it, run `make eco1-gds`, and `make signoff` runs both with their sign-off and the project's checks.
+The ECO's sign-off configuration is signoff/pyramid_scaler_eco1.toml, and CI runs its lock, design and bench checks on the patched copy beside the base's.
 
 ## Release 1.2
 
