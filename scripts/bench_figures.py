@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import json
 import os
 import re
 import subprocess
@@ -37,11 +38,15 @@ def log(message):
     print(f"bench_figures: {message}", flush=True)
 
 
-def find_cases():
-    # A folder is a case when it holds any of the vector files, so a case with one file missing
-    # still runs and fails in the bench rather than dropping out of the set
-    return sorted(folder.name for folder in CASES.iterdir()
-                  if folder.is_dir() and any((folder / name).is_file() for name in VECTOR_FILES))
+def find_cases(design):
+    # The runs are those that the design file's bench names (+test=NAME), so that a case folder of
+    # a later change, such as ECO 1's ref_framing, is left out of the frozen design's figures. A
+    # named case with a vector file missing still runs and fails in the bench.
+    plusargs = json.loads(design.read_text())["bench"]["plusargs"]
+    names = [argument.split("=", 1)[1] for argument in plusargs if argument.startswith("+test=")]
+    if len(names) != len(plusargs):
+        raise ValueError(f"{design.name}: a bench plusarg is not +test=NAME")
+    return names
 
 
 def compiler_environment():
@@ -198,6 +203,8 @@ def main():
     parser.add_argument("--threads", type=int, default=4, help="build threads and runs at a time")
     parser.add_argument("--timeout", type=int, default=RUN_TIMEOUT_SECONDS, help="seconds allowed for each run")
     parser.add_argument("--cases", nargs="+", metavar="NAME", help="run only these cases")
+    parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                        help="design file whose bench plusargs name the runs")
     arguments = parser.parse_args()
     if arguments.threads < 1 or arguments.timeout < 1:
         log("FAIL, --threads and --timeout must be at least 1")
@@ -212,7 +219,11 @@ def main():
             log(f"FAIL, {' '.join(unusable)} cannot name a case folder")
             return 1
     else:
-        names = find_cases()
+        try:
+            names = find_cases(arguments.design)
+        except (OSError, KeyError, TypeError, ValueError) as error:
+            log(f"FAIL, no runs read from {arguments.design}: {error}")
+            return 1
         if WORKLOAD not in names:
             log(f"FAIL, tests/cases/ holds no {WORKLOAD} case")
             return 1
