@@ -20,9 +20,11 @@ ECO1_PORT_CLOCK_REGISTER := u_motion.u_loader.expect_first
 # Rounds of detailed routing, each with its iteration limit; a round that leaves violations
 # frees, for the next, every net whose global route passes within the window around one.
 # ECO1_ROUTE_ALL = 1 routes the whole block again from its global route first, as release 1.2's
-# eco stage does. It is the default, because routing only the touched nets kept the same 125
-# violations against kept wires in every round, even with 4,258 nets near them freed
-# (runs/eco1_framing.rst).
+# eco stage does. It is the default, because routing only the touched nets with the other wires
+# kept left the same 125 violations in every round, even with 4,258 nets near them freed, and
+# routing them with the other wires held as fixed special wires (ECO1_ROUTE_HELD = 1, in a
+# session of its own, eco/eco1_route.tcl) left 13 after 30 iterations (runs/eco1_framing.rst).
+ECO1_ROUTE_HELD       ?= 0
 ECO1_ROUTE_ROUNDS     ?= 5
 ECO1_ROUTE_ITERATIONS ?= 30
 ECO1_ROUTE_WINDOW_UM  ?= 2
@@ -35,7 +37,7 @@ ECO1_ENV = BUILD_DIR=$(ECO1_DIR) ECO_START=../$(RUN)/6_final.odb ECO_START_SPEF=
   ECO_CONES=$(ECO1_DIR)/cones.tcl ECO_PORT_REGISTERS="$(ECO1_PORT_REGISTERS)" \
   ECO_PORT_CLOCK_REGISTER=$(ECO1_PORT_CLOCK_REGISTER) ECO_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) \
   ECO_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO_ROUTE_WINDOW_UM=$(ECO1_ROUTE_WINDOW_UM) \
-  ECO_ROUTE_ALL=$(ECO1_ROUTE_ALL) $(FINAL_ENV)
+  ECO_ROUTE_ALL=$(ECO1_ROUTE_ALL) ECO_ROUTE_HELD=$(ECO1_ROUTE_HELD) $(FINAL_ENV)
 
 # Run a stage script on the ECO's folder with its own log
 define run_eco1_stage
@@ -95,7 +97,7 @@ ECO1_STAGE_INPUTS = $(BACKEND_INPUTS) flow/scripts/load.tcl
 ECO1_SETTINGS = $(FINAL_SETTINGS) PORT_BUFFER=$(PORT_BUFFER) SCAN_CHAINS=$(SCAN_CHAINS) \
   ECO1_PORT_REGISTERS=$(ECO1_PORT_REGISTERS) ECO1_PORT_CLOCK_REGISTER=$(ECO1_PORT_CLOCK_REGISTER) \
   ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
-  ECO1_ROUTE_WINDOW_UM=$(ECO1_ROUTE_WINDOW_UM) ECO1_ROUTE_ALL=$(ECO1_ROUTE_ALL)
+  ECO1_ROUTE_WINDOW_UM=$(ECO1_ROUTE_WINDOW_UM) ECO1_ROUTE_ALL=$(ECO1_ROUTE_ALL) ECO1_ROUTE_HELD=$(ECO1_ROUTE_HELD)
 
 $(ECO1)/hash/eco1.sha: FORCE | $(BUILD)/6_final.odb $(ECO1)/cones.tcl
 	$(call content_hash,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO1)/cones.tcl eco/eco1.tcl \
@@ -103,8 +105,20 @@ $(ECO1)/hash/eco1.sha: FORCE | $(BUILD)/6_final.odb $(ECO1)/cones.tcl
 
 # The ECO's routed database takes the place of the vt swap stage's output, so that the frozen
 # finish script fills it and writes the final database, netlist and parasitics
+ifeq ($(ECO1_ROUTE_HELD),1)
+$(ECO1)/eco1_placed.def: $(ECO1)/hash/eco1.sha
+	$(call run_eco1_stage,eco1,eco/eco1.tcl)
+
+$(ECO1)/hash/eco1_route.sha: FORCE | $(ECO1)/eco1_placed.def
+	$(call content_hash,$(ECO1)/eco1_placed.def $(ECO1)/eco1_placed.guide $(ECO1)/reports/eco1/changed_nets.txt \
+	  eco/eco1_route.tcl $(ECO1_STAGE_INPUTS),$(ECO1_SETTINGS))
+
+$(ECO1)/5_4_vt_swap.odb: $(ECO1)/hash/eco1_route.sha
+	$(call run_eco1_stage,eco1_route,eco/eco1_route.tcl)
+else
 $(ECO1)/5_4_vt_swap.odb: $(ECO1)/hash/eco1.sha
 	$(call run_eco1_stage,eco1,eco/eco1.tcl)
+endif
 
 $(ECO1)/hash/finish.sha: FORCE | $(ECO1)/5_4_vt_swap.odb
 	$(call content_hash,$(ECO1)/5_4_vt_swap.odb flow/scripts/finish.tcl $(ECO1_STAGE_INPUTS),$(ECO1_SETTINGS))

@@ -483,6 +483,20 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
+# Hand the placed database to eco/eco1_route.tcl, which routes the touched nets alone with every
+# other wire held (the default), or route here in rounds as below
+if {$::env(ECO_ROUTE_HELD)} {
+  foreach {file names} [list added_cells.txt [lmap inst $new_cells {$inst getName}] removed_cells.txt $removed \
+                          changed_nets.txt [lsort [dict keys $changed]]] {
+    set output [open $reports/$file w]
+    puts $output [join $names "\n"]
+    close $output
+  }
+  write_guides $::env(BUILD_DIR)/eco1_placed.guide
+  write_def $::env(BUILD_DIR)/eco1_placed.def
+  exit
+}
+
 # Route in rounds. The router keeps every other wire as it is, so it can stop on a pin of an
 # untouched net that finds no access point beside kept wires (DRT-1231), or leave violations
 # against kept wires. The wires of the nets on that pin's cell, or of every net whose global
