@@ -44,7 +44,19 @@ Routing only the touched nets did not close. Each trial started from the same pl
                           within 2 um of a violation                    nets were freed
    whole block            every signal net, from the incremental        0 violations in one round
                           global route, as release 1.2's eco stage
+   held wires             the 153 touched nets alone, in a session      13 violations after 30 iterations,
+   (commit 2ff5c96)       from the placed DEF and their guides, every   16 minutes at 4 threads
+                          other net special with its wires copied as
+                          fixed special wires (``ECO1_ROUTE_HELD=1``)
    =====================  ============================================  ====================================
+
+The held-wire trial ran in main's build folder on the final database of the clean rebuild below.
+Of its 13 markers, 8 are shorts on M2, seven between a touched net and a held one (for example
+``eco1_n36426`` against the held clock net ``_000431__tree1_1``) and one between two held nets
+(``_008522_`` and ``_038325_``), which suggests that the copy of a wire into special wires does not
+give the router exactly the shapes of the regular wire; the other 5 are one spacing and
+end-of-line place between ``eco1_ref_tlast`` and the held clock net ``_049203__tree1_2``. It was
+not taken further in this session.
 
 The violations were shorts and end-of-line spacing between rerouted nets and kept wires and pins,
 for example ``_000797_`` (``ref_tready``'s register output, which gains loads) against pins of
@@ -94,6 +106,23 @@ side of the comparison, and the set masked while the pulse is high. Four passed 
 version of the run. The run now holds a bad first beat while ``ref_tready`` is low across a read,
 puts bad beats at c + 1 and c + 2 of one read, and reads three words from ``STATUS``, and all
 eleven fail it.
+
+Rebuild of 22 December
+----------------------
+
+On a new machine, the clean checkout at commit 62ba319 rebuilt release 1.2 from an empty build
+folder (``make gds THREADS=8``, 55 minutes of stages), and ``make signoff THREADS=8
+ECO1_SIGNOFF_ARGS=--record`` then gave, for the base configuration, SIGNOFF PASS (30 passed, the
+record check against release 1.2's figures 17 of 17) with the scan flush, the reset checks, the
+final reports and the clock report passing. ``make bench-figures`` failed there, because it ran
+every case folder and so ECO 1's ``ref_framing`` on the frozen RTL; it now runs the design file's
+cases (commit ff2b5e9), and passed its 11 runs with 9, 4.0 and 1,370. For the ECO configuration it
+gave SIGNOFF FAIL: 28 passed, ``frozen`` among them, ``rebuilt`` failed because the ECO's views were
+not yet committed (they are since commit 95f01f2), and ``goals`` open on 27,727 rerouted nets.
+Setup at SS +4.2 ps, hold at SS +7.3 ps (sign-off's worst over its corners), power 60.14 mW; the
+base's +11.0 ps, +6.0 ps and 60.13 mW. The ECO's scan flush of every chain, its reset checks on the
+patched RTL and the final netlist, its final reports and clock report passed. runs/signoff.csv now
+holds both configurations' rows from that run.
 
 Not done
 --------

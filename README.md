@@ -70,7 +70,7 @@ Closed:
 - The north-edge bus analysis by switching power (runs/bus_spacing.rst), with the double-spacing rule not kept.
 
 Open:
-- ECO 1 (STATUS bit 1) is built and signed off but for its goal on rerouted nets: 27,727 against 250, listed in signoff/pending, so release 1.3 is not made (see ECO 1 below).
+- ECO 1 (STATUS bit 1) is built and signed off but for its goal on rerouted nets: 27,727 against 250, listed in signoff/pending, so release 1.3 is not made (see ECO 1 below). On the rebuild of 22 December from a clean checkout at 62ba319, the base configuration gave SIGNOFF PASS with its record check against release 1.2, and the ECO configuration SIGNOFF FAIL on `rebuilt` (its views, committed since at 95f01f2) and open on that goal; a route of the touched nets alone with every other wire held as fixed special wires left 13 violations and is not the default (runs/eco1_framing.rst).
 - The tree builder left one clock gate of 263 to 372 unconnected in every trial of the gated-SRAM netlist (the same gate each time), and the clock stage reconnects it to the nearest leaf net of its kind and logs it; the cause in the tree builder is not known.
 - Six leaves of the tree over the clock gates, BUFx12f from the clock stage, read 70.8 to 87.0 ps at SS at the gates' clock pins once routed (run full7's eco stage). Sign-off's slew limit covers register clock pins, and timing counts these slews, but no buffer master brought such leaves under 65 ps on run full6's route.
 - The worst setup paths now run from `u_config.e0_source` into the trim engines' products through about 25 gates within 20 um; more margin there needs shallower logic in the RTL.
