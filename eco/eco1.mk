@@ -17,14 +17,21 @@ ECO1_REGISTERS := u_motion.u_loader.framing_error u_config.framing_q u_config.fe
 ECO1_PORT_REGISTERS      := u_motion.u_loader.framing_error
 ECO1_PORT_CLOCK_REGISTER := u_motion.u_loader.expect_first
 
-# Rounds of detailed routing, each with its iteration limit; a round that leaves violations
-# frees, for the next, every net whose global route passes within the window around one.
-# ECO1_ROUTE_ALL = 1 routes the whole block again from its global route first, as release 1.2's
-# eco stage does. It is the default, because routing only the touched nets with the other wires
-# kept left the same 125 violations in every round, even with 4,258 nets near them freed, and
-# routing them with the other wires held as fixed special wires (ECO1_ROUTE_HELD = 1, in a
-# session of its own, eco/eco1_route.tcl) left 13 after 30 iterations (runs/eco1_framing.rst).
-ECO1_ROUTE_HELD       ?= 0
+# Detailed routing of the ECO. By default (ECO1_ROUTE_HELD = 1) the touched nets are routed
+# alone in sessions of their own (eco/eco1_route.tcl), with every other net held as fixed
+# special wires. Each round has an iteration limit; a round that leaves violations frees, for the
+# next, the held nets that the violations name and those with a wire within the window around
+# one. On release 1.2's database this routed 166 nets clean in two rounds (runs/eco1_framing.rst).
+ECO1_ROUTE_HELD       ?= 1
+ECO1_HELD_ROUNDS      ?= 4
+ECO1_HELD_ITERATIONS  ?= 8
+ECO1_HELD_WINDOW_UM   ?= 0
+
+# With ECO1_ROUTE_HELD = 0 the stage routes in eco/eco1.tcl itself, in rounds that free every net
+# whose global route passes within the window around a violation. ECO1_ROUTE_ALL = 1 routes the
+# whole block again from its global route first, as release 1.2's eco stage does, because
+# routing only the touched nets with the other wires kept left the same 125 violations in every
+# round, even with 4,258 nets near them freed.
 ECO1_ROUTE_ROUNDS     ?= 5
 ECO1_ROUTE_ITERATIONS ?= 30
 ECO1_ROUTE_WINDOW_UM  ?= 2
@@ -98,6 +105,8 @@ ECO1_SETTINGS = $(FINAL_SETTINGS) PORT_BUFFER=$(PORT_BUFFER) SCAN_CHAINS=$(SCAN_
   ECO1_PORT_REGISTERS=$(ECO1_PORT_REGISTERS) ECO1_PORT_CLOCK_REGISTER=$(ECO1_PORT_CLOCK_REGISTER) \
   ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
   ECO1_ROUTE_WINDOW_UM=$(ECO1_ROUTE_WINDOW_UM) ECO1_ROUTE_ALL=$(ECO1_ROUTE_ALL) ECO1_ROUTE_HELD=$(ECO1_ROUTE_HELD)
+ECO1_HELD_SETTINGS = ECO1_HELD_ROUNDS=$(ECO1_HELD_ROUNDS) ECO1_HELD_WINDOW_UM=$(ECO1_HELD_WINDOW_UM) \
+  ECO1_HELD_ITERATIONS=$(ECO1_HELD_ITERATIONS)
 
 $(ECO1)/hash/eco1.sha: FORCE | $(BUILD)/6_final.odb $(ECO1)/cones.tcl
 	$(call content_hash,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO1)/cones.tcl eco/eco1.tcl \
@@ -111,10 +120,23 @@ $(ECO1)/eco1_placed.def: $(ECO1)/hash/eco1.sha
 
 $(ECO1)/hash/eco1_route.sha: FORCE | $(ECO1)/eco1_placed.def
 	$(call content_hash,$(ECO1)/eco1_placed.def $(ECO1)/eco1_placed.guide $(ECO1)/reports/eco1/changed_nets.txt \
-	  eco/eco1_route.tcl $(ECO1_STAGE_INPUTS),$(ECO1_SETTINGS))
+	  eco/eco1_route.tcl $(ECO1_STAGE_INPUTS),$(ECO1_SETTINGS) $(ECO1_HELD_SETTINGS))
 
+# Each round is a session of its own; one that leaves violations ends without the database
 $(ECO1)/5_4_vt_swap.odb: $(ECO1)/hash/eco1_route.sha
-	$(call run_eco1_stage,eco1_route,eco/eco1_route.tcl)
+	@mkdir -p $(ECO1)/logs
+	@rm -f $@ $(ECO1)/reports/eco1/freed_nets_*.txt $(ECO1)/reports/eco1/drc_held_*.rpt
+	@for round in $$(seq 1 $(ECO1_HELD_ROUNDS)); do \
+	  echo "stage eco1_route: round $$round"; \
+	  $(ECO1_ENV) ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=$(ECO1_HELD_ROUNDS) \
+	    ECO_ROUTE_WINDOW_UM=$(ECO1_HELD_WINDOW_UM) ECO_ROUTE_ITERATIONS=$(ECO1_HELD_ITERATIONS) \
+	    env time -f "eco1_route round $$round: %e s, %M kB peak" $(OPENROAD) eco/eco1_route.tcl \
+	    > $(ECO1)/logs/eco1_route_$$round.log 2>&1 || { tail -n 30 $(ECO1)/logs/eco1_route_$$round.log; exit 1; }; \
+	  grep -h '^eco1 route:' $(ECO1)/logs/eco1_route_$$round.log; \
+	  tail -n 1 $(ECO1)/logs/eco1_route_$$round.log; \
+	  test -s $@ && exit 0; \
+	done; \
+	echo "eco1_route wrote no $@"; exit 1
 else
 $(ECO1)/5_4_vt_swap.odb: $(ECO1)/hash/eco1.sha
 	$(call run_eco1_stage,eco1,eco/eco1.tcl)
