@@ -39,8 +39,10 @@ holds the statistics, clock, reset and scan pins.
    ``scan_out``
    ==========================  =====  ===================  ===========
 
-Some pins carry no function in the block. ``ref_tlast`` is not read, although the interface
-specification asks the switch to drive it. ``stat_tdata[55]`` to ``[63]`` are 0 in every
+Some pins carry no function in the block. In release 1.2 ``ref_tlast`` is not read, although the
+interface specification asks the switch to drive it; from release 1.3 on (ECO 1) a port register
+samples it, and a beat whose ``ref_tlast`` disagrees with the block's length sets ``STATUS`` bit 1
+(see the interface specification, section STATUS bits). ``stat_tdata[55]`` to ``[63]`` are 0 in every
 record. ``scan_out[i]`` is driven by the last register of scan chain i, so it toggles with that
 register in functional mode.
 
@@ -279,7 +281,9 @@ Times are in ps and capacitances in fF.
    outputs                             delay and transition from the rising edge of
                                        ``core_clk``, tables over a load of 0.72 to 46.08 fF
    ``scan_en``                         none, because ``func.sdc`` holds it low
-   ``ref_tlast``                       none, because the block does not read it
+   ``ref_tlast``                       release 1.2: none, because the block does not read it;
+                                       release 1.3: setup and hold against the rising edge of
+                                       ``core_clk``, scalar, like the other inputs
    ``stat_tdata[55]`` to ``[63]``      none, because they are tied low
    VDD, VSS                            none
    ==================================  =====================================================
@@ -379,6 +383,17 @@ folder holds a copy of another run's final stage.
 The files in ``views/`` are those of run full7. To renew them after a change to the layout, run
 ``make views`` on the new build and copy the four files from ``build/pyramid_scaler/views`` into
 ``views/``.
+
+The views of ECO 1 (release 1.3) are committed in ``views/eco1/``, with the same four files,
+written by ``make eco1-views`` from ``build/eco1`` (run ``eco1``). The abstract's geometry is
+release 1.2's: the ECO moves no pin and adds no obstruction, and only the order of the pins in
+the file differs, VDD and VSS now coming first. The timing views differ in the arcs through the
+changed registers and in ``ref_tlast``, which gains a setup and a hold arc against the rising
+edge of ``core_clk`` and a pin capacitance of 2.39 fF at SS, 2.42 fF at TT and 2.47 fF at FF
+(about 0.7 fF on the other inputs, whose buffers stand about 2.4 um below their pins: the
+ECO placed ``ref_tlast``'s buffer in the nearest free sites, 18.6 um below the pin). In the
+views committed at 70cdd33 its setup value at SS is -187.7 ps and its hold value 228.0 ps; the
+arcs count from the pin, and the port keeps the input budget of the other reference ports.
 
 Sign-off's ``rebuilt`` check compares each committed file with the one just built in
 ``build/pyramid_scaler/views``, as the ``[[rebuilt]]`` entries of

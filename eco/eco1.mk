@@ -19,13 +19,17 @@ ECO1_PORT_CLOCK_REGISTER := u_motion.u_loader.expect_first
 
 # Detailed routing of the ECO. By default (ECO1_ROUTE_HELD = 1) the touched nets are routed
 # alone in sessions of their own (eco/eco1_route.tcl), with every other net held as fixed
-# special wires. Each round has an iteration limit; a round that leaves violations frees, for the
-# next, the held nets that the violations name and those with a wire within the window around
-# one. On release 1.2's database this routed 166 nets clean in two rounds (runs/eco1_framing.rst).
+# special wires, in rounds. The router's own check (eco/eco1_check.tcl) follows each round with
+# every net regular; a round that leaves violations frees, for the next, the held nets that the
+# violations name and those with a wire within the window around one. After the last round, a
+# repair route with every net regular (eco/eco1_repair.tcl) fixes what the held-wire router could
+# not see, changing few wires (runs/eco1_framing.rst).
 ECO1_ROUTE_HELD       ?= 1
-ECO1_HELD_ROUNDS      ?= 4
+ECO1_HELD_ROUNDS      ?= 2
 ECO1_HELD_ITERATIONS  ?= 8
 ECO1_HELD_WINDOW_UM   ?= 0
+ECO1_REPAIR_ITERATIONS ?= 10
+ECO1_REPAIR_TRIES     ?= 4
 
 # With ECO1_ROUTE_HELD = 0 the stage routes in eco/eco1.tcl itself, in rounds that free every net
 # whose global route passes within the window around a violation. ECO1_ROUTE_ALL = 1 routes the
@@ -106,7 +110,8 @@ ECO1_SETTINGS = $(FINAL_SETTINGS) PORT_BUFFER=$(PORT_BUFFER) SCAN_CHAINS=$(SCAN_
   ECO1_ROUTE_ROUNDS=$(ECO1_ROUTE_ROUNDS) ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
   ECO1_ROUTE_WINDOW_UM=$(ECO1_ROUTE_WINDOW_UM) ECO1_ROUTE_ALL=$(ECO1_ROUTE_ALL) ECO1_ROUTE_HELD=$(ECO1_ROUTE_HELD)
 ECO1_HELD_SETTINGS = ECO1_HELD_ROUNDS=$(ECO1_HELD_ROUNDS) ECO1_HELD_WINDOW_UM=$(ECO1_HELD_WINDOW_UM) \
-  ECO1_HELD_ITERATIONS=$(ECO1_HELD_ITERATIONS)
+  ECO1_HELD_ITERATIONS=$(ECO1_HELD_ITERATIONS) ECO1_REPAIR_ITERATIONS=$(ECO1_REPAIR_ITERATIONS) \
+  ECO1_REPAIR_TRIES=$(ECO1_REPAIR_TRIES)
 
 $(ECO1)/hash/eco1.sha: FORCE | $(BUILD)/6_final.odb $(ECO1)/cones.tcl
 	$(call content_hash,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(ECO1)/cones.tcl eco/eco1.tcl \
@@ -120,9 +125,10 @@ $(ECO1)/eco1_placed.def: $(ECO1)/hash/eco1.sha
 
 $(ECO1)/hash/eco1_route.sha: FORCE | $(ECO1)/eco1_placed.def
 	$(call content_hash,$(ECO1)/eco1_placed.def $(ECO1)/eco1_placed.guide $(ECO1)/reports/eco1/changed_nets.txt \
-	  eco/eco1_route.tcl $(ECO1_STAGE_INPUTS),$(ECO1_SETTINGS) $(ECO1_HELD_SETTINGS))
+	  eco/eco1_route.tcl eco/eco1_check.tcl eco/eco1_repair.tcl $(ECO1_STAGE_INPUTS),$(ECO1_SETTINGS) $(ECO1_HELD_SETTINGS))
 
-# Each round is a session of its own; one that leaves violations ends without the database
+# Each round is a session of its own, checked in another (eco/eco1_check.tcl); a round that
+# leaves violations ends without the database
 $(ECO1)/5_4_vt_swap.odb: $(ECO1)/hash/eco1_route.sha
 	@mkdir -p $(ECO1)/logs
 	@rm -f $@ $(ECO1)/reports/eco1/freed_nets_*.txt $(ECO1)/reports/eco1/drc_held_*.rpt
@@ -134,9 +140,20 @@ $(ECO1)/5_4_vt_swap.odb: $(ECO1)/hash/eco1_route.sha
 	    > $(ECO1)/logs/eco1_route_$$round.log 2>&1 || { tail -n 30 $(ECO1)/logs/eco1_route_$$round.log; exit 1; }; \
 	  grep -h '^eco1 route:' $(ECO1)/logs/eco1_route_$$round.log; \
 	  tail -n 1 $(ECO1)/logs/eco1_route_$$round.log; \
+	  $(ECO1_ENV) ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=$(ECO1_HELD_ROUNDS) \
+	    env time -f "eco1_check round $$round: %e s, %M kB peak" $(OPENROAD) eco/eco1_check.tcl \
+	    > $(ECO1)/logs/eco1_check_$$round.log 2>&1 || { tail -n 30 $(ECO1)/logs/eco1_check_$$round.log; exit 1; }; \
+	  grep -h '^eco1 check:' $(ECO1)/logs/eco1_check_$$round.log; \
+	  tail -n 1 $(ECO1)/logs/eco1_check_$$round.log; \
 	  test -s $@ && exit 0; \
 	done; \
-	echo "eco1_route wrote no $@"; exit 1
+	echo "stage eco1_repair: 5_4_vt_swap.odb"; \
+	$(ECO1_ENV) ECO_ROUTE_ROUNDS=$(ECO1_HELD_ROUNDS) ECO_REPAIR_ITERATIONS=$(ECO1_REPAIR_ITERATIONS) \
+	  ECO_REPAIR_TRIES=$(ECO1_REPAIR_TRIES) env time -f "eco1_repair: %e s, %M kB peak" $(OPENROAD) eco/eco1_repair.tcl \
+	  > $(ECO1)/logs/eco1_repair.log 2>&1 || { tail -n 30 $(ECO1)/logs/eco1_repair.log; exit 1; }; \
+	grep -h '^eco1 repair:' $(ECO1)/logs/eco1_repair.log; \
+	tail -n 1 $(ECO1)/logs/eco1_repair.log; \
+	test -s $@ || { echo "eco1_repair wrote no $@"; exit 1; }
 else
 $(ECO1)/5_4_vt_swap.odb: $(ECO1)/hash/eco1.sha
 	$(call run_eco1_stage,eco1,eco/eco1.tcl)

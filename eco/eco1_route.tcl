@@ -15,7 +15,7 @@
 # counts from 1). A round that leaves violations lists the held nets that the violations name,
 # and those with a wire within the window around one; the next round frees them as well, so
 # that their wires are destroyed and routed again from their global route with the touched
-# nets. The last round fails on any violation.
+# nets. eco/eco1_check.tcl checks each round, and fails the last on any violation.
 
 # Read the technology and cells as the floorplan does, the placed design, and the routing layers
 # of corners.tcl
@@ -236,34 +236,18 @@ dict for {net kept} $held {
 }
 puts "eco1 route: $restored held nets have their own wires back"
 
-# A round with violations hands its list of freed nets to the next
-if {$violations} {
-  set output [open $reports/freed_nets_$round.txt w]
-  puts $output [join [lsort [dict keys $freed]] "\n"]
-  close $output
-  if {$round < $rounds} {
-    puts "eco1 route: round $round ends with $violations violations, for round [expr {$round + 1}]"
-    exit
-  }
-  write_db $::env(BUILD_DIR)/eco1-failed.odb
-  error "eco1 route: $violations violations after $rounds rounds"
-}
-
-# Every routed net must now have its wire
-set unrouted {}
-foreach name [dict keys $routed] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    lappend unrouted $name
-  }
-}
-if {[llength $unrouted] || ![design_is_routed]} {
-  write_db $::env(BUILD_DIR)/eco1-failed.odb
-  error "eco1 route: [llength $unrouted] nets unrouted: [lrange $unrouted 0 9]"
-}
-
-set output [open $reports/rerouted_nets.txt w]
+# Hand the round's result to eco/eco1_check.tcl, which checks it with every net regular: the
+# router takes no account of a held wire against a held wire or a cell, so a new cell under a
+# held wire, for one, shows only there. The round's freed nets and the count of its own
+# violations go with it.
+set output [open $reports/freed_nets_$round.txt w]
+puts $output [join [lsort [dict keys $freed]] "\n"]
+close $output
+set output [open $reports/route_violations_$round.txt w]
+puts $output $violations
+close $output
+set output [open $reports/routed_nets_$round.txt w]
 puts $output [join [lsort [dict keys $routed]] "\n"]
 close $output
-puts "eco1 route: [dict size $routed] nets routed again in $round rounds"
-write_db $::env(BUILD_DIR)/5_4_vt_swap.odb
+puts "eco1 route: round $round routed [dict size $routed] nets and left $violations violations"
+write_db $::env(BUILD_DIR)/eco1_routed.odb
