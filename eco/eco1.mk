@@ -125,7 +125,7 @@ $(ECO1)/eco1_placed.def: $(ECO1)/hash/eco1.sha
 
 $(ECO1)/hash/eco1_route.sha: FORCE | $(ECO1)/eco1_placed.def
 	$(call content_hash,$(ECO1)/eco1_placed.def $(ECO1)/eco1_placed.guide $(ECO1)/reports/eco1/changed_nets.txt \
-	  eco/eco1_route.tcl eco/eco1_check.tcl eco/eco1_repair.tcl $(ECO1_STAGE_INPUTS),$(ECO1_SETTINGS) $(ECO1_HELD_SETTINGS))
+	  eco/eco1_common.tcl eco/eco1_route.tcl eco/eco1_check.tcl eco/eco1_repair.tcl $(ECO1_STAGE_INPUTS),$(ECO1_SETTINGS) $(ECO1_HELD_SETTINGS))
 
 # Each round is a session of its own, checked in another (eco/eco1_check.tcl); a round that
 # leaves violations ends without the database

@@ -5,8 +5,7 @@
 # own check (check_drc) runs here on the round's database, where every net is regular again. A
 # marker counts when it names a net that the round routed or a cell that the ECO added; the
 # others stand in release 1.2's wiring already (the router's check reports such markers that the
-# sign-off deck does not). The counted markers join the round's report, from which the next round
-# frees the held nets that they name. A round without router violations and counted markers
+# sign-off deck does not). A round without router violations and counted markers
 # writes the ECO's routed database; after the last round, eco/eco1_repair.tcl takes the rest.
 
 read_db $::env(BUILD_DIR)/eco1_routed.odb
@@ -15,17 +14,7 @@ set reports $::env(BUILD_DIR)/reports/eco1
 set round $::env(ECO_ROUTE_ROUND)
 set rounds $::env(ECO_ROUTE_ROUNDS)
 
-proc read_names {file} {
-  set names {}
-  set input [open $file]
-  foreach name [split [string trim [read $input]] \n] {
-    if {$name ne ""} {
-      dict set names $name 1
-    }
-  }
-  close $input
-  return $names
-}
+source $::env(PROJECT_DIR)/eco/eco1_common.tcl
 set routed [read_names $reports/routed_nets_$round.txt]
 set added [read_names $reports/added_cells.txt]
 set input [open $reports/route_violations_$round.txt]
@@ -43,6 +32,7 @@ close $input
 
 # Each marker is a type line, a sources line and a box line
 set counted {}
+set handed {}
 set markers 0
 set lines [split [string trim $text] \n]
 if {[llength $lines] % 3} {
@@ -54,22 +44,30 @@ foreach {kind sources box} $lines {
   }
   incr markers
   set count 0
+  set cell 0
   foreach source [lrange [string trim $sources] 1 end] {
     if {[regexp {^net:(.+)$} $source -> name] && [dict exists $routed $name]} {
       set count 1
     } elseif {[regexp {^inst:(.+)$} $source -> name] && [dict exists $added $name]} {
       set count 1
+      set cell 1
     }
   }
   if {$count} {
     lappend counted $kind $sources $box
+    if {$cell || [regexp {Short} $kind]} {
+      lappend handed $kind $sources $box
+    }
   }
 }
 set found [expr {[llength $counted] / 3}]
 puts "eco1 check: round $round, $markers markers of the router's check, $found on routed nets or added cells"
 
+# Shorts and markers at new cells join the round's report, so that the next round frees the held
+# nets that they name; the repair route after the last round mends the rest, and changes fewer
+# held nets than a new round that freed them all (runs/eco1_framing.rst)
 set output [open $reports/drc_held_$round.rpt a]
-foreach line $counted {
+foreach line $handed {
   puts $output $line
 }
 close $output

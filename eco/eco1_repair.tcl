@@ -19,33 +19,18 @@ set trunk_layers $::env(CLOCK_TRUNK_LAYERS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 
-# A net's wire as its sorted shapes, vias by name and place
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
+source $::env(PROJECT_DIR)/eco/eco1_common.tcl
+
+# A net's wire as its sorted shapes, vias and layers by name
 proc wire_shapes {net} {
-  global path path_shape
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return {}
   }
   set shapes {}
-  set paths [odb::new_dbWirePathItr]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
-      } else {
-        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
+  foreach box [wire_path_boxes $wire] {
+    lappend shapes [list [[lindex $box 0] getName] {*}[lrange $box 1 end]]
   }
-  odb::delete_dbWirePathItr $paths
   return [lsort $shapes]
 }
 
@@ -72,7 +57,10 @@ for {set try 1} {$try <= $tries} {incr try} {
   if {!$found} {
     error "eco1 repair: detailed route stopped: $message"
   }
-  set inst [$block findInst [string map {\\ {}} $blocked]]
+  set inst [$block findInst $blocked]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $blocked]]
+  }
   if {$inst eq "NULL"} {
     error "eco1 repair: the router names a cell $blocked that is not in the database"
   }

@@ -33,6 +33,7 @@ set trunk_layers $::env(CLOCK_TRUNK_LAYERS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set round $::env(ECO_ROUTE_ROUND)
 set rounds $::env(ECO_ROUTE_ROUNDS)
@@ -40,17 +41,7 @@ if {$round < 1 || $round > $rounds} {
   error "eco1 route: round $round is outside 1 to $rounds"
 }
 
-proc read_names {file} {
-  set names {}
-  set input [open $file]
-  foreach name [split [string trim [read $input]] \n] {
-    if {$name ne ""} {
-      dict set names $name 1
-    }
-  }
-  close $input
-  return $names
-}
+source $::env(PROJECT_DIR)/eco/eco1_common.tcl
 
 proc is_signal {net} {
   return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
@@ -94,20 +85,6 @@ if {$round > 1} {
   puts "eco1 route: round $round frees $named held nets that round $last's [llength $windows] violations name"
 }
 
-proc wire_shapes {wire} {
-  global path path_shape
-  set count 0
-  set paths [odb::new_dbWirePathItr]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      incr count
-    }
-  }
-  odb::delete_dbWirePathItr $paths
-  return $count
-}
-
 proc overlaps {x0 y0 x1 y1 boxes} {
   foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
@@ -118,13 +95,46 @@ proc overlaps {x0 y0 x1 y1 boxes} {
   return 0
 }
 
-# Copy each held net's wire into special wires, shape by shape, and mark the net special; a net
-# with a shape in a window is freed instead
+# The router's patches on each net, which the wire path iterator below does not give: read them
+# from the DEF's NETS section, where each is a line of its own, a point and its offsets
+set patches {}
+set input [open $::env(BUILD_DIR)/eco1_placed.def]
+set in_nets 0
+set patch_count 0
+while {[gets $input line] >= 0} {
+  if {!$in_nets} {
+    set in_nets [regexp {^NETS } $line]
+    continue
+  }
+  if {[regexp {^END NETS} $line]} {
+    break
+  }
+  if {[regexp {^    - (\S+)} $line -> def_name]} {
+    set patched_net [$block findNet $def_name]
+    if {$patched_net eq "NULL"} {
+      error "eco1 route: net $def_name of the DEF is not in the database"
+    }
+  } elseif {[regexp {RECT} $line]} {
+    if {![regexp {^\s+(?:\+ ROUTED|NEW) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)\s*;?\s*$} \
+          $line -> layer x y dx0 dy0 dx1 dy1]} {
+      error "eco1 route: unparsed patch line of the DEF: $line"
+    }
+    dict lappend patches $patched_net [list [$tech findLayer $layer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+      [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    incr patch_count
+  }
+}
+close $input
+if {!$in_nets} {
+  error "eco1 route: no NETS section in the placed DEF"
+}
+puts "eco1 route: $patch_count patches on [dict size $patches] nets in the placed DEF"
+
+# Copy each held net's wire into special wires, shape by shape and patch by patch, and mark the
+# net special; a net with a shape in a window is freed instead
 set held {}
 set shapes 0
 set near 0
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
 foreach net [$block getNets] {
   if {![is_signal $net]} {
     continue
@@ -144,31 +154,26 @@ foreach net [$block getNets] {
     }
     continue
   }
-  set boxes {}
   set free [dict exists $freed $name]
-  set paths [odb::new_dbWirePathItr]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend boxes [list $via $x $y]
-      } else {
-        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {!$free && [llength $windows] && [overlaps [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $windows]} {
-          set free 1
-          dict set freed $name 1
-          incr near
-        }
+  set boxes [wire_path_boxes $wire]
+  foreach box $boxes {
+    if {!$free && [llength $box] == 5 && [llength $windows] && [overlaps {*}[lrange $box 1 end] $windows]} {
+      set free 1
+      dict set freed $name 1
+      incr near
+    }
+  }
+  set path_count [llength $boxes]
+  if {[dict exists $patches $net]} {
+    foreach patch [dict get $patches $net] {
+      lappend boxes $patch
+      if {!$free && [llength $windows] && [overlaps {*}[lrange $patch 1 end] $windows]} {
+        set free 1
+        dict set freed $name 1
+        incr near
       }
     }
   }
-  odb::delete_dbWirePathItr $paths
   if {$free} {
     odb::dbWire_destroy $wire
     continue
@@ -179,7 +184,7 @@ foreach net [$block getNets] {
   }
   incr shapes [llength $boxes]
   # The router destroys a special net's own wire, so the wire is kept aside, detached
-  dict set held $net [list $wire [llength $boxes]]
+  dict set held $net [list $wire $path_count]
   $wire detach
   $net setSpecial
 }
@@ -229,7 +234,7 @@ dict for {net kept} $held {
     error "eco1 route: the router gave held net [$net getName] a wire"
   }
   $wire attach $net
-  if {[$net getWire] ne $wire || [wire_shapes $wire] != $count} {
+  if {[$net getWire] ne $wire || [llength [wire_path_boxes $wire]] != $count} {
     error "eco1 route: held net [$net getName] did not get its own wire back"
   }
   incr restored

@@ -51,12 +51,10 @@ Routing only the touched nets did not close. Each trial started from the same pl
    =====================  ============================================  ====================================
 
 The held-wire trial ran in main's build folder on the final database of the clean rebuild below.
-Of its 13 markers, 8 are shorts on M2, seven between a touched net and a held one (for example
-``eco1_n36426`` against the held clock net ``_000431__tree1_1``) and one between two held nets
-(``_008522_`` and ``_038325_``), which suggests that the copy of a wire into special wires does not
-give the router exactly the shapes of the regular wire; the other 5 are one spacing and
-end-of-line place between ``eco1_ref_tlast`` and the held clock net ``_049203__tree1_2``. It was
-not taken further in this session.
+Of its 13 markers, 8 are shorts on M2 and 5 are one spacing and end-of-line place between
+``eco1_ref_tlast`` and the held clock net ``_049203__tree1_2``. An earlier version of this record
+took the short between ``_008522_`` and ``_038325_`` for one between two held nets; ``_008522_`` is a
+touched net (it feeds two new cone cells), so every marker names a touched net.
 
 The violations were shorts and end-of-line spacing between rerouted nets and kept wires and pins,
 for example ``_000797_`` (``ref_tready``'s register output, which gains loads) against pins of
@@ -123,6 +121,53 @@ Setup at SS +4.2 ps, hold at SS +7.3 ps (sign-off's worst over its corners), pow
 base's +11.0 ps, +6.0 ps and 60.13 mW. The ECO's scan flush of every chain, its reset checks on the
 patched RTL and the final netlist, its final reports and clock report passed. runs/signoff.csv now
 holds both configurations' rows from that run.
+
+Held wires, check and repair
+----------------------------
+
+The held-wire route was taken further in main's build folder, on the final database of a clean
+rebuild of release 1.2 (a clean checkout at 97e513e, ``make gds THREADS=8``), with every
+stage at eight threads. Each step below ran on the same placed ECO (86 cells added, 2 removed, 153
+nets to route).
+
+.. table:: Held-wire trials
+
+   ============================  ===========================================  ==========================================
+   Trial (commit)                Change                                       Result
+   ============================  ===========================================  ==========================================
+   rounds, 0.5 um window         a second round frees the held nets that      round 2: 0 router violations with 177
+                                 the markers name and those with a wire       nets freed (330 routed), but every held
+                                 within 0.5 um of one                         net had lost its wire: the router
+                                                                              destroys a special net's own wire
+   rounds, 0 um window           held wires detached before the route and     166 nets, 0 router violations in round 2;
+   (70cdd33)                     attached again after it, checked shape by    sign-off (``build/signoff/eco1_try``):
+                                 shape; the flow's global connection rules    frozen, goals, slack, equiv, rtl, gatesim,
+                                 given to the DEF session                     bench, power, ir passed, but routing,
+                                                                              drc and lvs failed on 5 M2 shorts and
+                                                                              45 corner-spacing markers
+   rounds with the router's      after each round, ``check_drc`` on the       58, 47 and 44 markers on routed nets or
+   check                         whole die with every net regular; markers    new cells after rounds 1 to 3 (153, 228,
+                                 on routed nets or new cells free the held    282 nets); stopped as not converging
+                                 nets that they name
+   repair (5a9069a)              after round 2, ``detailed_route`` with       after one DRT-1231 stop (5 nets on
+                                 every net regular and every net's global     ``u_config.e1_origin_y_chroma[6]`` freed),
+                                 route as guide, 10 iterations                4 router violations left, 5 wires changed,
+                                                                              9 markers of the router's check on routed
+                                                                              nets (47 before); 233 nets rerouted
+   ============================  ===========================================  ==========================================
+
+The held-wire router takes no account of corner spacing and some end-of-line rules between the
+nets that it routes and the held special wires, and none of a held wire over a new cell: the
+first clean route's shorts were a touched net's via landing on a held M2 wire
+(``_008522_`` on ``net329``) and held wires across the new registers
+``u_config.framing_q`` and ``u_config.fetched_framing_q``. Each new round of held-wire routing
+made new markers of the same kinds, so the rounds alone do not converge. With every net regular,
+the router sees them; started from the held-wire result it changed only five wires. The router's
+check on release 1.2's own final database reports 238 markers; the repair's check reports 247
+in all.
+
+The repair trial ran by hand in a scratch session at six threads (``repair2``); ``eco/eco1_repair.tcl``
+is that session as a stage, at the stage's eight threads.
 
 Not done
 --------
