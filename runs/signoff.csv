@@ -22,10 +22,10 @@ pyramid_scaler_eco1,core_area_um2,19317.9
 pyramid_scaler_eco1,die_area_um2,20615.1
 pyramid_scaler_eco1,excepted_endpoints,0
 pyramid_scaler_eco1,exceptions,2
-pyramid_scaler_eco1,hold_slack_ns,0.00731
+pyramid_scaler_eco1,hold_slack_ns,0.006978
 pyramid_scaler_eco1,period_ns,0.943
-pyramid_scaler_eco1,power_mw,60.137
-pyramid_scaler_eco1,setup_slack_ns,0.004173
+pyramid_scaler_eco1,power_mw,60.1371
+pyramid_scaler_eco1,setup_slack_ns,0.01065
 pyramid_scaler_eco1,synth_cells,55724
 pyramid_scaler_eco1,timed_endpoints,38802
-pyramid_scaler_eco1,wire_length_um,340384
+pyramid_scaler_eco1,wire_length_um,340418
