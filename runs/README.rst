@@ -371,3 +371,21 @@ runs/signoff.csv holds sign-off's reference figures of run full7 (release 1.2), 
      - none
      - 0 (router and the kit's DRC deck)
      - 56,346 cells placed; 86 added, 2 removed, 27,727 nets rerouted; 60.14 mW
+   * - eco1 held-wire trials (runs/eco1_framing.rst)
+     - main checkout on a clean rebuild of release 1.2 at 97e513e; 70cdd33 to ebf6d9c, 6 to 8 threads
+     - ECO route with held wires, the router's check and the repair
+     - +11.8 to +11.9
+     - 0
+     - +6.3 to +7.0 FF
+     - none
+     - 5 shorts and 45 corner-spacing markers without the repair; 0 in sign-off with it
+     - 166 to 265 nets rerouted; the repair trial failed only goals (265)
+   * - eco1 release checkout (runs/eco1_framing.rst)
+     - clean checkout, release 1.2 built at 97e513e, ECO at ebf6d9c, views at 69d40b7, 8 threads
+     - ECO final database, sign-off --record and --release
+     - +10.7
+     - 0
+     - +21.6 SS, +7.0 FF
+     - none
+     - 5 router markers (corner spacing); 0 in sign-off
+     - 86 added, 2 removed, 239 nets rerouted; 60.14 mW; SIGNOFF PASS

@@ -151,9 +151,25 @@ nets to route).
                                  nets that they name
    repair (5a9069a)              after round 2, ``detailed_route`` with       after one DRT-1231 stop (5 nets on
                                  every net regular and every net's global     ``u_config.e1_origin_y_chroma[6]`` freed),
-                                 route as guide, 10 iterations                4 router violations left, 5 wires changed,
-                                                                              9 markers of the router's check on routed
-                                                                              nets (47 before); 233 nets rerouted
+                                 route as guide, 10 iterations                4 router violations left, 9 markers of
+                                                                              the router's check on routed nets (47
+                                                                              before); sign-off (``eco1_repair``): 30
+                                                                              passed, routing, drc and lvs among them,
+                                                                              goals failed on 265 nets rerouted
+   patches held                  the held copies get the 101,299 patches      round 1: 13 router violations, 49
+                                 of the placed DEF, which the wire path       markers (58 before); round 2 frees 74
+                                 iterator leaves out                          held nets, 227 routed; after the repair
+                                                                              263 nets differ from release 1.2's DEF,
+                                                                              35 of them held nets that the repair
+                                                                              gave a patch
+   repair alone after round 1    no second round                              the repair stopped at 18 violations, 10
+                                                                              of them shorts at the new registers and
+                                                                              against held wires
+   selective round 2 (ebf6d9c)   round 2 frees only the held nets that the    round 2: 41 held nets freed, 194 routed,
+                                 router's markers, shorts and new cells       5 router violations, 41 markers; the
+                                 name                                         scratch repair stopped when its script
+                                                                              was edited under it; the release
+                                                                              checkout's run is below
    ============================  ===========================================  ==========================================
 
 The held-wire router takes no account of corner spacing and some end-of-line rules between the
@@ -166,11 +182,52 @@ the router sees them; started from the held-wire result it changed only five wir
 check on release 1.2's own final database reports 238 markers; the repair's check reports 247
 in all.
 
-The repair trial ran by hand in a scratch session at six threads (``repair2``); ``eco/eco1_repair.tcl``
-is that session as a stage, at the stage's eight threads.
+The repair trials ran by hand in scratch sessions at six to eight threads; ``eco/eco1_repair.tcl``
+is that session as a stage, at the stage's eight threads. The counts of nets that differ come
+from the NETS sections of release 1.2's final DEF and the trial's, compared net by net, as
+sign-off's ``frozen`` check reads them (265 there, for the ``eco1_repair`` trial). The path
+iterator that the stage's own list uses gives no patches, so ``rerouted_nets.txt`` leaves out a
+held net whose only change is a patch, and sign-off's figure is the one that counts.
+
+Release checkout
+----------------
+
+A clean checkout with an empty build folder, at eight threads, built release 1.2 at 97e513e
+(``make gds``) and ran ``make signoff`` at 5a9069a. Its base half gave SIGNOFF PASS (30 passed,
+the record check against release 1.2's figures among them), and the scan flush and its expected
+failure, ``make bench-figures`` (11 runs, 9, 4.0 and 1,370), the reset checks, the final reports
+(worst slack 11.0 ps) and the clock report passed. Its ECO half was stopped at the route, since
+that commit's second round freed every held net that a marker named (263 nets in trial). At
+ebf6d9c, ``make eco1-signoff`` built the ECO on the same base::
+
+   eco1: 86 cells added, 0 resized, 0 moved, 2 removed, 153 nets to route
+   eco1 route: 101299 patches on 40762 nets in the placed DEF
+   eco1 route: round 1 routed 153 nets and left 13 violations
+   eco1 check: round 1, 293 markers of the router's check, 49 on routed nets or added cells
+   eco1 route: round 2, 56854 nets held with 1221846 shapes, 153 changed and 41 freed nets to route
+   eco1 route: round 2 routed 194 nets and left 5 violations
+   eco1 check: round 2, 285 markers of the router's check, 41 on routed nets or added cells
+   eco1 repair: 5 nets freed at blocked pins, 5 wires changed, 5 router violations left; 199 nets rerouted in all
+
+The repair took 868 s. Its timing views moved by up to 4.3 ps against those committed from the
+first held-wire build, so ``rebuilt`` would have failed; they were committed at 69d40b7, and the
+sign-off command, which refuses ``--record`` beside ``--release``, ran on its own at 69d40b7 with
+``--record``: SIGNOFF PASS, 30 passed, with ``frozen`` at 86 cells added, 2 removed, 0 resized, 0
+moved and 239 nets rerouted (the goal is 250), M8 and M9 unchanged, and ``routing``, ``drc`` and
+``lvs`` passing. Setup at SS, TT and FF +10.7, +169.2 and +243.1 ps; hold +21.6, +11.3 and
++7.0 ps; register clock slew 48.7 ps at TT; clock skew 53.5 ps and port registers within 26.6 ps
+of the mean; workload power 60.14 mW (an estimate on the abstract SRAMs). The ECO's scan flush
+and its expected failure, the reset checks on the patched RTL and the final netlist, the final
+reports (worst slack 10.6 ps) and the clock report passed in the same ``make eco1-signoff``.
+
+The router's five violations left after the repair are all corner spacing (the build's
+``reports/eco1/drc_repair.rpt``); sign-off's ``routing`` check and its deck (which ran on 47
+of the die's 231 windows, as it draws them) passed. Windows that the deck did not draw were not
+checked by it. That the router's own figure is not zero is a weakness of
+the stage: it does not fail on it, and leaves the judgement to sign-off.
 
 Not done
 --------
 
-Incremental routing of the touched nets alone was not made to work, so the change is not
-metal-limited below M8.
+The change is not metal-limited below M8: 239 nets are rerouted on M1 to M7. The release run
+(``--release``) is recorded in the README's ECO 1 section.

@@ -9,6 +9,7 @@ It runs on one clock, `core_clk`, at 943 ps (1.06 GHz), with ten 1R1W SRAM macro
 *Run full7 (release 1.2): standard cells coloured by unit, the ten SRAMs along the south edge and the pins on the north edge. Grey cells were added by the flow; taps are light grey.*
 
 Release 1.2 is signed off.
+Release 1.3 (ECO 1, `STATUS` bit 1) is signed off at commit 9106251 (see ECO 1 below); release 1.2 is its base, and the sections below describe release 1.2 unless they say otherwise.
 Run full7 is main at commit 37292e0 built in a clean checkout at eight threads (runs/full7_sram_gating.rst).
 `signoff run signoff/pyramid_scaler.toml --release` on that build, at release commit b499bb3, gave **SIGNOFF PASS** (see Release 1.2), and `make signoff THREADS=8` at b499bb3 on the same build gave SIGNOFF PASS with every project check passed ("signoff: every step passed").
 Against release 1.1 the workload power fell from 99.55 to 60.13 mW, because each SRAM port is now clocked only on the cycles that use it, setup at SS rose from +2.0 to +11.0 ps, and the clock tree meets its skew target.
@@ -70,42 +71,62 @@ Closed:
 - The north-edge bus analysis by switching power (runs/bus_spacing.rst), with the double-spacing rule not kept.
 
 Open:
-- ECO 1 (STATUS bit 1) is built and signed off but for its goal on rerouted nets: 27,727 against 250, listed in signoff/pending, so release 1.3 is not made (see ECO 1 below). On the rebuild of 22 December from a clean checkout at 62ba319, the base configuration gave SIGNOFF PASS with its record check against release 1.2, and the ECO configuration SIGNOFF FAIL on `rebuilt` (its views, committed since at 95f01f2) and open on that goal; a route of the touched nets alone with every other wire held as fixed special wires left 13 violations and is not the default (runs/eco1_framing.rst).
+- ECO 1 is release 1.3 (commit 9106251): SIGNOFF PASS with `--release`, 239 nets rerouted against its goal of 250, and every project check passed (see ECO 1 below). The sign-off command refuses `--record` beside `--release`, so `make signoff` with `ECO1_SIGNOFF_ARGS="--record --release"` stopped at that call; the record and release runs were made on their own, and `make signoff` was not run again in one piece after the last commit. The repair route leaves five corner-spacing markers of the router's own check, which sign-off's deck and routing check do not flag.
 - The tree builder left one clock gate of 263 to 372 unconnected in every trial of the gated-SRAM netlist (the same gate each time), and the clock stage reconnects it to the nearest leaf net of its kind and logs it; the cause in the tree builder is not known.
 - Six leaves of the tree over the clock gates, BUFx12f from the clock stage, read 70.8 to 87.0 ps at SS at the gates' clock pins once routed (run full7's eco stage). Sign-off's slew limit covers register clock pins, and timing counts these slews, but no buffer master brought such leaves under 65 ps on run full6's route.
 - The worst setup paths now run from `u_config.e0_source` into the trim engines' products through about 25 gates within 20 um; more margin there needs shallower logic in the RTL.
 
-## ECO 1: STATUS bit 1, and why release 1.3 is not made
+## Release 1.3: ECO 1, STATUS bit 1
 
 ECO 1 adds `STATUS` bit 1, a sticky reference framing error, as a functional change on release 1.2's routed database (doc/eco1.rst, runs/eco1_framing.rst).
 Release 1.2's RTL, flow and bench stay locked, and `make` still rebuilds its database byte for byte; the change is a set of patches in eco/ and a layout stage.
-Release 1.3 is not made, because the ECO's own goal on rerouted nets is missed (signoff/pending), and release 1.2 stays the release.
+Release 1.3 is ECO 1 at commit 9106251, the commit that its release run checked: `signoff run signoff/pyramid_scaler_eco1.toml --release` in the release checkout gave **SIGNOFF PASS** (31 passed, the record check 17 of 17 against the figures recorded at 9106251), with every release bar applied and nothing open.
+Release 1.2 (b499bb3, run full7) stays the release of the design without `STATUS` bit 1; both are rebuilt from the same checkout, as below.
 
 | At the ports and registers | Release 1.2 | ECO 1 |
 | --- | --- | --- |
-| `ref_tlast` | not read; no timing arc | read by the port register `u_motion.u_loader.framing_error`; setup and hold arcs to `core_clk` |
+| `ref_tlast` | not read; no timing arc | read by the port register `u_motion.u_loader.framing_error`; setup and hold arcs to `core_clk` (doc/integration.rst) |
 | `STATUS` bit 1 | reads 0 | reference framing error, sticky; a write with data bit 1 clears it, the set wins a tie, `core_rst_n` resets it |
 | New registers | | `u_motion.u_loader.framing_error`, `u_config.framing_q`, `u_config.fetched_framing_q`, all scan flops on existing chains |
 | Changed register | | `u_config.rb_word_q[1]` takes `fetched_value_q[1] \| fetched_framing_q` |
 
-The figures come from sign-off of the ECO configuration on the ECO built in a clean checkout (release 1.2 rebuilt at f291cf7, the ECO stage at 7e53f93 with the whole-block route), against run full7:
+The ECO's layout stage copies the changed registers' cones into release 1.2's final database, places only the new cells, and routes only what it touched.
+The touched nets are routed with every other net held as fixed special wires (eco/eco1_route.tcl), in two rounds; the router's own check with every net regular follows each round (eco/eco1_check.tcl), and a repair route with every net regular mends what the held-wire router cannot see, corner spacing against held wires above all (eco/eco1_repair.tcl).
+The whole-block route of earlier builds (`ECO1_ROUTE_HELD=0`) rerouted 27,727 nets; this route reroutes about 240.
+
+Figures from sign-off of the ECO configuration in the release checkout, against run full7; the SRAM figures are estimates. The release checkout is a clean checkout with an empty build folder, at eight threads: it built release 1.2 at 97e513e (`make gds`), ran `make signoff` at 5a9069a, whose base half passed and whose ECO half was stopped for a better route, and built the ECO with `make eco1-signoff` at ebf6d9c; the ECO's views from that build were committed at 69d40b7, at which `signoff run signoff/pyramid_scaler_eco1.toml --record` gave SIGNOFF PASS with 30 passed. No stage was copied in, and no commit after 97e513e changes an input of release 1.2's stages.
 
 | Figure | Release 1.2 (full7) | ECO 1 |
 | --- | --- | --- |
-| Setup at SS, TT, FF | +11.0, +170.4, +240.0 ps | +4.2, +168.9, +241.7 ps |
-| Hold at SS, TT, FF | +23.9, +15.2, +6.0 ps | +21.2, +14.5, +7.3 ps |
-| Register clock slew at TT | 48.7 ps | 52.3 ps |
-| Clock skew, port registers from the mean | 53.5, 26.6 ps | 56.1, 27.5 ps |
+| Setup at SS, TT, FF | +11.0, +170.4, +240.0 ps | +10.7, +169.2, +243.1 ps |
+| Hold at SS, TT, FF | +23.9, +15.2, +6.0 ps | +21.6, +11.3, +7.0 ps |
+| Shift-mode setup at SS | +4.07 ns | +4.07 ns |
+| Register clock slew at TT | 48.7 ps | 48.7 ps |
+| Clock skew, port registers from the mean | 53.5, 26.6 ps | 53.5, 26.6 ps |
 | Workload power (estimate) | 60.13 mW | 60.14 mW |
-| Cells added, removed, resized, moved | | 86, 2, 0, 0 |
-| Nets rerouted | | 27,727 (goal: at most 250) |
+| Cells added, removed, resized, moved (goals 100, 4, 10, 0) | | 86, 2, 0, 0 |
+| Nets rerouted (goal: at most 250) | | 239 |
 | Layers unchanged | | M8 and M9 |
 | Bench figures | 4.0, 1,370, 9 | 4.0, 1,370, 9 |
 
-Routing only the nets that the change touched left the same 125 router violations against kept wires in every round, even with 4,258 nearby nets freed, so the stage routes every signal net again from its global route, as release 1.2's own eco stage does.
-That met every sign-off bar but the goal on rerouted nets, which was set from the patch's size before the stage ran and is kept.
+The ECO's project checks in the same checkout (`make eco1-signoff`) passed: the scan flush of every chain and its expected failure on a cut chain, the four-state reset checks on the patched RTL and the final netlist, the final reports (worst slack 10.6 ps on the flow's constraints) and the clock report.
+The base configuration, in the same checkout, gave SIGNOFF PASS with 30 passed and its record check against release 1.2's figures, and every project check passed.
 
-To rebuild release 1.2, run `make gds` (or `make signoff`) on a clean checkout; to build ECO 1 on it, run `make eco1-gds`, and `make signoff` runs both with their sign-off and the project's checks.
+<img src="doc/images/layout_eco1.png" alt="Layout of ECO 1 with its cells marked" width="640">
+
+*ECO 1 on release 1.2's layout, from the release checkout's build: cells coloured by unit, the ECO's cells marked.*
+
+To rebuild release 1.2 and then release 1.3 from a clean checkout:
+
+```sh
+git checkout 9106251
+ln -s /var/cache/pyramid_scaler/build build      # any empty folder outside the work tree
+make gds THREADS=8                                 # release 1.2 to GDS, the ECO's start
+make eco1-gds THREADS=8                            # ECO 1 on release 1.2's final database, to GDS
+make signoff THREADS=8                             # both, with their views, sign-off and the project's checks
+```
+
+`make eco1-signoff` runs the ECO's half alone. The ECO's database, GDS and views land in `build/eco1/`, and its committed abstracts are in views/eco1/ (doc/integration.rst).
 The ECO's sign-off configuration is signoff/pyramid_scaler_eco1.toml, and CI runs its lock, design and bench checks on the patched copy beside the base's.
 
 ## Release 1.2
