@@ -9,7 +9,7 @@ It runs on one clock, `core_clk`, at 943 ps (1.06 GHz), with ten 1R1W SRAM macro
 *Run full7 (release 1.2): standard cells coloured by unit, the ten SRAMs along the south edge and the pins on the north edge. Grey cells were added by the flow; taps are light grey.*
 
 Release 1.2 is signed off.
-Release 1.3 (ECO 1, `STATUS` bit 1) is signed off at commit 9106251 (see ECO 1 below); release 1.2 is its base, and the sections below describe release 1.2 unless they say otherwise.
+Release 1.3 (ECO 1, `STATUS` bit 1) is signed off at commit 9106251 (see Release 1.3 below); release 1.2 is its base, and the sections below describe release 1.2 unless they say otherwise.
 Run full7 is main at commit 37292e0 built in a clean checkout at eight threads (runs/full7_sram_gating.rst).
 `signoff run signoff/pyramid_scaler.toml --release` on that build, at release commit b499bb3, gave **SIGNOFF PASS** (see Release 1.2), and `make signoff THREADS=8` at b499bb3 on the same build gave SIGNOFF PASS with every project check passed ("signoff: every step passed").
 Against release 1.1 the workload power fell from 99.55 to 60.13 mW, because each SRAM port is now clocked only on the cycles that use it, setup at SS rose from +2.0 to +11.0 ps, and the clock tree meets its skew target.
@@ -71,7 +71,7 @@ Closed:
 - The north-edge bus analysis by switching power (runs/bus_spacing.rst), with the double-spacing rule not kept.
 
 Open:
-- ECO 1 is release 1.3 (commit 9106251): SIGNOFF PASS with `--release`, 239 nets rerouted against its goal of 250, and every project check passed (see ECO 1 below). The sign-off command refuses `--record` beside `--release`, so `make signoff` with `ECO1_SIGNOFF_ARGS="--record --release"` stopped at that call; the record and release runs were made on their own, and `make signoff` was not run again in one piece after the last commit. The repair route leaves five corner-spacing markers of the router's own check, which sign-off's deck and routing check do not flag.
+- Release 1.3 (ECO 1, commit 9106251) is signed off: SIGNOFF PASS with `--release`, 239 nets rerouted against its goal of 250, and every project check passed (see Release 1.3 below). Open on it: the sign-off command refuses `--record` beside `--release`, so `make signoff` with `ECO1_SIGNOFF_ARGS="--record --release"` stopped at that call; the record and release runs were made on their own, and `make signoff` was not run again in one piece after the last commit. The repair route leaves five corner-spacing markers of the router's own check, which sign-off's deck and routing check do not flag.
 - The tree builder left one clock gate of 263 to 372 unconnected in every trial of the gated-SRAM netlist (the same gate each time), and the clock stage reconnects it to the nearest leaf net of its kind and logs it; the cause in the tree builder is not known.
 - Six leaves of the tree over the clock gates, BUFx12f from the clock stage, read 70.8 to 87.0 ps at SS at the gates' clock pins once routed (run full7's eco stage). Sign-off's slew limit covers register clock pins, and timing counts these slews, but no buffer master brought such leaves under 65 ps on run full6's route.
 - The worst setup paths now run from `u_config.e0_source` into the trim engines' products through about 25 gates within 20 um; more margin there needs shallower logic in the RTL.
