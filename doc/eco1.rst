@@ -45,11 +45,11 @@ Each later word k is taken two edges after word k - 1 has been loaded for the st
 
 A bad reference beat accepted at edge t is registered at edge t by the port register, and sets ``STATUS`` bit 1 at edge t + 1.
 A ``STATUS`` word taken at edge f therefore returns bit 1 set when t <= f - 2.
-For a read that starts at ``STATUS``, accepted at edge c, the bit is returned when t <= c + 1, and not when t >= c + 2.
+For word k of a read accepted at edge c, that is t <= c + 1 + 3k while no record holds the reply back; the interface specification (section STATUS bits) gives the outcome at the ports.
 A ``STATUS`` write accepted at edge w acts at edge w + 1, so a write accepted at the same edge as the bad beat (w = t) meets the set, and the set wins.
 A write cannot meet a read in flight, because ``in_tready`` stays low from the cycle after a read command until its reply has left.
 
-The interface specification gives these figures, and the bench run ``ref_framing`` places bad beats at t = c + 1 and t = c + 2 around a read.
+The bench run ``ref_framing`` places bad beats at t = c + 1 and t = c + 2 around a read that starts at ``STATUS``.
 
 RTL change
 ----------

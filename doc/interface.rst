@@ -210,7 +210,7 @@ The block reads only ``in_tdata`` of a configuration beat, so ``in_tlast`` and `
    * - 35 to 24
      - register address
    * - 23 to 0
-     - write data, or for a read the word count less one in bits 7 to 0
+     - write data, or for a read the word count less one in bits 7 to 0 (bits 23 to 8 of a read are ignored)
 
 A write stores its data in the register at the address.
 A read returns the registers from the address upwards, one word each, on the statistics stream (see `Statistics stream`_).
@@ -225,6 +225,7 @@ Registers
 ---------
 
 Registers are 24 bits wide.
+Bits that the table does not list read as 0, and a write does not store them; only the clamp of ``STEP_X`` and ``STEP_Y`` reads the whole write data.
 A read of an unmapped address returns 0 and a write to one is ignored.
 The reset value applies after ``core_rst_n``; registers marked "none" keep their value through reset and must be written before use.
 
@@ -331,22 +332,22 @@ A write of 1 to one bit leaves the other bit as it is, and a write of 0 changes 
 Bit 1 exists from release 1.3 on, that is in the design of ECO 1.
 Release 1.2 does not read ``ref_tlast``, and its bit 1 always reads 0.
 
-Whether a ``STATUS`` read or write sees a bad reference beat depends only on the edges at which the two beats are accepted.
+Whether a ``STATUS`` read or write sees a bad reference beat depends on the edges at which the two beats are accepted, and for a read on the records that hold its reply back.
 
 .. list-table::
    :header-rows: 1
 
    * - Events
      - Outcome
-   * - bad reference beat accepted at edge t, ``STATUS`` read accepted at edge c
-     - the reply returns bit 1 set when t <= c + 1, and as it was before the beat when t >= c + 2
+   * - bad reference beat accepted at edge t, read accepted at edge c whose word k (from 0) is ``STATUS``
+     - word k returns bit 1 set when t <= c + 1 + 3k, and as it was before the beat when t >= c + 2 + 3k; for k >= 1 the second limit holds while no record holds the reply back, and when records hold it back, the outcome is either from t = c + 2 + 3k up to two edges before the edge at which word k - 1 leaves, and as before the beat for later t
    * - bad reference beat accepted at edge t, ``STATUS`` write with data bit 1 accepted at edge w
      - the bit is set after both when w <= t, and clear when w >= t + 1
    * - ``STATUS`` read accepted at edge R + 4, the first cycle after a reset
      - the reply returns bit 1 clear, unless a bad beat is accepted at edge R + 4 or R + 5
 
 The case w = t is a set and a clear in the same cycle, and the set wins.
-The bench run ``ref_framing`` checks both limits of each rule.
+The bench run ``ref_framing`` checks both limits of each rule for reads that start at ``STATUS`` (k = 0); no run reads ``STATUS`` as a later word.
 
 Reference stream
 ----------------
@@ -389,12 +390,16 @@ It still counts the beats by the flags, so a wrong ``ref_tlast`` changes no outp
 Release 1.2 does not read ``ref_tlast``.
 ``ref_tready`` is low while the window store location of the next beat is still to be read by the search in progress, and never longer than the rest of that search.
 After the last beat of a block, ``ref_tready`` is low for at least one cycle, until the search has started on that block.
+Apart from these cases and reset, ``ref_tready`` is high.
+After a block's last beat, it is high again at the latest in the fourth cycle after the later of that beat's cycle and the cycle in which the previous block's motion record leaves.
 
 Statistics stream
 -----------------
 
 Each word is one record, with ``stat_tlast`` set, except that a readback reply sets ``stat_tlast`` only on its last word.
 Variance records take priority over motion records, and both over readback words.
+A variance record leaves 9 cycles after the ingress beat that completes the last octave 1 sample of its block (see `Pyramid stream`_).
+The first word of a readback reply leaves 6 cycles after its read command is accepted, and each later word 3 cycles after the one before, while no record holds the reply back.
 Bits not listed are 0.
 
 .. list-table:: Variance record (type 0)
@@ -444,8 +449,15 @@ Pyramid stream
 
 Each octave row leaves as beats of four samples, and the row's last beat carries ``pyr_tlast``.
 Every beat has a ``pyr_tkeep`` of ``1111``, except the last beat of an octave 3 chroma row when W is an odd multiple of 32, which holds two samples and has ``0011``.
-A beat never holds samples of two rows.
-Rows of one octave leave in the order in which the octave produces them, and beats of different octaves interleave in an order that is not specified.
+A beat never holds samples of two rows, and ``pyr_tuser`` is the same on every beat of a row.
+Rows of one octave leave in the order in which the octave produces them.
+Beats leave as their octaves complete them, and when beats of several octaves are ready in one cycle, octave 1 leaves first, then 2, then 3.
+
+A beat is complete with its last sample, and each octave sample is complete at one ingress beat.
+For octaves 1 and 2, the specification gives that beat (section Rendition timing, steps 1 and 2).
+Octave 3 row r of a plane comes from the ingress row that emits octave 2 row min(2r + 2, h2 - 1), where h2 is octave 2's plane height, and its sample s is complete at beat 2s + 3 of that row.
+Beats past a row's last beat are counted in cycles as there.
+An octave 1 beat leaves 5 cycles after the ingress beat that completes it, an octave 2 beat 7 or 8 cycles after, and an octave 3 beat 9 to 12 cycles after.
 
 .. list-table::
    :header-rows: 1
@@ -480,7 +492,8 @@ An enabled trim engine sends its rows of every plane in the order in which they 
 An engine whose ``CTRL`` bit 0 is clear sends nothing, and its ``renN_tvalid`` stays low.
 The cycle of every sample is fixed by the rendition schedule (see the specification, section Rendition timing).
 In each cycle a rendition port carries zero, one or two samples of one row, in column order, one sample always in lane 0.
-``renN_tuser`` bit 2 marks the plane's first output row and bit 3 its last, and ``renN_tlast`` marks the beat that carries the row's last sample.
+``renN_tuser`` is the same on every beat of a row: bit 2 marks the plane's first output row and bit 3 its last.
+``renN_tlast`` marks the beat that carries the row's last sample.
 
 Reset
 -----
@@ -500,14 +513,15 @@ Let edge 0 be an edge that samples it low, and edge R the first edge after it th
    * - edge R, the first to sample it high
      - the reset begins to release
    * - cycle after edge R + 3
-     - the block runs normally, and ``in_tready`` and ``ref_tready`` are high (``in_tready`` unless a gap applies)
+     - the block runs normally, and ``in_tready`` and ``ref_tready`` are high; a reset ends a stripe's gap and a readback reply, whose remaining words are not sent
 
 A beat presented in the cycle that ends with edge 0 may be accepted, and is then lost with the rest of the state.
+A configuration command accepted at edge 0 is discarded: it writes nothing and returns no reply.
 No beat is accepted from edge 1 to edge R + 3.
 Data in flight, the line stores and the window store contents are not cleared, because every row and block starts from its own first row or first band.
 The coefficient registers keep their values.
 A reset in mid-stripe ends that stripe, and the switch must start the next stripe from its first row and the next motion band from a block that starts a stripe.
-After a reset from power-up, no ``tready``, ``tvalid``, ``tlast``, ``tkeep`` or ``tuser`` output is unknown from the cycle after edge R + 3.
+After a reset from power-up, no ``tready`` or ``tvalid`` output is unknown from the cycle after edge R + 3, and no ``tlast``, ``tkeep`` or ``tuser`` output is unknown in a cycle in which its ``tvalid`` is high.
 
 Order where requests meet
 -------------------------

@@ -190,6 +190,7 @@ Rates
 
 A 2160-row stripe of 480 samples has 480 x 2160 x 1.5 / 4 = 388,800 beats, and its quarter-scale luma holds 7.5 x 33.75 = 253.1 blocks of 16x16.
 The search must therefore finish a block every 1,536 cycles to keep pace, which is the specification's search budget.
+At the ports, each block's motion record leaves at most 1,536 cycles after the later of its last beat and the previous block's record.
 The next block's data loads through the write ports during the search, so only the first block of a band waits, for about 65 cycles, until the last rows of the previous window have been read.
 Even that block, at about 1,296 + 65 = 1,361 cycles, stays about 175 cycles within the budget.
 At the narrowest widths a half block keeps the search within the band: a 96-wide stripe needs 1,296 + 720 = 2,016 cycles for a band that takes 2,304 ingress cycles.

@@ -37,7 +37,7 @@ Release 1.1's figures are in this file at its commit, 976da4f, and are set again
 | Equivalence | final netlist equals the synthesized netlist and the RTL | proved | met | full7, sign-off `equiv`, `rtl` |
 | Gate-level simulation | every run on the synthesized and final netlists | 22 of 22 | met | full7, sign-off `gatesim` |
 | Ingress throughput | 4.0 samples a cycle | 4.0 | met | full7, sign-off `goals` |
-| Search rate | at most 1,536 cycles a block | 1,370 | met | full7, sign-off `goals` |
+| Search rate | a motion record at most 1,536 cycles after the later of its block's last beat and the previous record | 1,370 at most from one motion record to the next in bench run `workload` (reference stream without gaps), which bounds that interval | met | full7, sign-off `goals` |
 | Rendition latency | at most 19 cycles, equal for every ratio and phase | 9 in every run | met | full7, sign-off `goals` |
 | Die area | at most 20,616 um2 | 20,615 um2, 200.88 x 102.624 um | met | full7, sign-off `goals` |
 | Size | the count at `TRIM_PHASES` = 8 (doc/spec.rst), at most 100,000 | 55,572 after synthesis, 56,262 placed | met | full7, sign-off `size`, `placement` |
