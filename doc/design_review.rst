@@ -156,7 +156,7 @@ The plan was then fixed as the table gives.
      - A decode of ``STATUS`` from another register or edge than the read multiplexer's would put bit 1 in the wrong word of a read that starts below ``STATUS`` or wraps from 0xFFF.
      - medium
      - ``fetched_framing_q`` decodes the same ``read_addr_q`` at the same fetch edge as the multiplexer; ``read_addr_q`` moves only when the word is loaded for sending.
-     - ``ref_framing`` (reads starting below ``STATUS``), ``equiv`` and ``rtl``
+     - ``ref_framing`` (two-word reads from 0xFFF that wrap to ``STATUS`` with bit 1 set and clear), ``equiv`` and ``rtl``
    * - E6
      - With only ``STATUS`` read while the bit is set, and ``ref_tlast`` low while ``ref_tvalid`` is low, mutants that drop the address decode or ``accept`` survive, and a set path one cycle off goes unseen.
      - medium

@@ -50,6 +50,8 @@ A ``STATUS`` write accepted at edge w acts at edge w + 1, so a write accepted at
 A write cannot meet a read in flight, because ``in_tready`` stays low from the cycle after a read command until its reply has left.
 
 The bench run ``ref_framing`` places bad beats at t = c + 1 and t = c + 2 around a read that starts at ``STATUS``.
+It also places a bad beat at t = c + 4 for a read of two words from 0xFFF, whose word 1 is ``STATUS``, which is the latest beat that word 1 returns set whatever the records do.
+A bad beat at t = c + 5 is not placed, because records may hold that reply back, and the model refuses a case whose outcome is not fixed.
 
 RTL change
 ----------
@@ -158,5 +160,6 @@ Tests
 
 The bench gains one run, ``ref_framing`` (the twelfth of the twelve allowed), whose vectors come from the patched reference model.
 It covers ``ref_tlast`` early and late (with the right number of beats), a well-framed block after an error, each clear alone, a set and a clear in the same cycle, ``core_rst_n`` in mid-traffic with the bit set followed by a ``STATUS`` read in the first cycle after reset and a bad beat soon after, and the same stimulus with right and wrong ``ref_tlast`` giving the same pyramid, rendition, variance and motion output.
-It also reads other addresses while the bit is set, starts reads below ``STATUS``, and drives ``ref_tlast`` with a changing pattern while ``ref_tvalid`` is low, so that a lost address decode or a lost ``accept`` fails it.
+It also reads other addresses while the bit is set, and reads two words from 0xFFF, so that the reply wraps to ``STATUS`` as its second word, once with the bad beat at the limit above, once with bit 1 set long before and once after a clear.
+It drives ``ref_tlast`` with a changing pattern while ``ref_tvalid`` is low, so that a lost address decode or a lost ``accept`` fails it.
 The eleven release 1.2 runs pass unchanged on the patched RTL, its netlist and the ECO's netlist.

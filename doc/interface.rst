@@ -347,7 +347,9 @@ Whether a ``STATUS`` read or write sees a bad reference beat depends on the edge
      - the reply returns bit 1 clear, unless a bad beat is accepted at edge R + 4 or R + 5
 
 The case w = t is a set and a clear in the same cycle, and the set wins.
-The bench run ``ref_framing`` checks both limits of each rule for reads that start at ``STATUS`` (k = 0); no run reads ``STATUS`` as a later word.
+The bench run ``ref_framing`` checks both limits of each rule for reads that start at ``STATUS`` (k = 0).
+It also reads two words from 0xFFF, whose word 1 is ``STATUS``, with a bad beat at t = c + 4, with bit 1 set long before, and with it cleared.
+No run places the other limit for k = 1, or reads ``STATUS`` as word k >= 2.
 
 Reference stream
 ----------------

@@ -10,13 +10,15 @@ diff -ruN a/model/README.rst b/model/README.rst
     * - ``streams.py``, ``content.py``
       - stimulus items, configuration packets, reference blocks, test pictures and coefficient tables
     * - ``gen_cases.py``
-@@ -31,5 +33,11 @@
+@@ -31,5 +33,13 @@
  
     python3 -m pytest tests/model
  
 +``STATUS`` bit 1 depends on the cycle of a bad reference beat against the cycle of a ``STATUS`` read or write, and the two streams run independently in the bench.
 +A meeting item on the ingress and a held beat on the reference stream start both streams in the same cycle, and from there the model counts the cycles of each beat while its stream is known not to stall.
 +It stops with an error when a read or write of ``STATUS`` and a bad beat have no fixed order, and it marks the beats whose cycle it relies on, so that the bench fails a run in which one of them waits.
++A ``STATUS`` word that is not the first of its reply, as in a read that wraps from 0xFFF, is fetched three cycles per word after the first at the earliest and later while records hold the reply back.
++The model bounds its cycle from above only by the next ingress beat, which waits for the reply to leave.
 +A reset item may come with a reference stream when every reference beat before it is surely accepted before the reset and a meeting follows it.
 +Readback words from before a reset stay in the expected output, and a reset that may cut a reply stops the generator.
 +
@@ -25,7 +27,7 @@ diff -ruN a/model/README.rst b/model/README.rst
 diff -ruN a/model/framing.py b/model/framing.py
 --- a/model/framing.py
 +++ b/model/framing.py
-@@ -0,0 +1,219 @@
+@@ -0,0 +1,243 @@
 +# Reference framing error
 +
 +from dataclasses import dataclass
@@ -37,6 +39,8 @@ diff -ruN a/model/framing.py b/model/framing.py
 +CLEAR_DELAY = 1
 +# A STATUS read returns the bit as it stands after this many edges
 +READ_DELAY = 2
++# Each later word of a reply is fetched this many edges after the one before, or later when records hold it back
++WORD_DELAY = 3
 +# A reset item fetched at edge e and held low for n cycles clears last at e + n + 3 and resumes at e + n + 4
 +RESET_DELAY = 3
 +RESET_RESUME = 4
@@ -79,6 +83,9 @@ diff -ruN a/model/framing.py b/model/framing.py
 +    edge: Span
 +    floor: int
 +    delay: int
++    # A later word of a reply acts at its delay or later, until a beat after the reply bounds it
++    unbounded: bool = False
++    settled: int | None = None
 +
 +
 +class Stream:
@@ -127,6 +134,23 @@ diff -ruN a/model/framing.py b/model/framing.py
 +        self.events.append(event)
 +        return event
 +
++    def read(self, stream, position, accepted, word):
++        # Only the first word's fetch edge is fixed
++        delay = READ_DELAY + WORD_DELAY * word
++        edge = accepted.plus(delay)
++        if word:
++            edge = Span(edge.low, None)
++        event = Event("read", stream.name, position, stream.epoch, edge, stream.floor, delay, word > 0)
++        self.events.append(event)
++        return event
++
++    def settle(self, stream, accepted):
++        # A beat after a reply waits for its last word, so the reply's reads act before the beat
++        for event in self.events:
++            if event.unbounded and event.settled is None and (event.stream, event.epoch) == (stream.name, stream.epoch):
++                event.edge = Span(event.edge.low, accepted.high)
++                event.settled = stream.floor
++
 +    def reset(self, position, cycles):
 +        stream = self.ingress
 +        low_cycles = max(cycles, 1)
@@ -143,6 +167,8 @@ diff -ruN a/model/framing.py b/model/framing.py
 +        stream = self.ingress if event.stream == "ingress" else self.reference
 +        if event.epoch >= len(stream.arrivals):
 +            return None
++        if event.unbounded:
++            return None if event.settled is None else event.settled - stream.arrivals[event.epoch]
 +        return event.delay - (stream.arrivals[event.epoch] - event.floor)
 +
 +    def difference(self, first, second):
@@ -257,7 +283,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  class Case:
-@@ -315,8 +317,133 @@
+@@ -315,8 +317,144 @@
      return case
  
  
@@ -289,6 +315,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +def status_write(data, gap=0):
 +    return streams.packet([streams.write(0x000, data)], lambda: gap)
++
++
++def wrapped_read(gap=0):
++    # two words from 0xFFF, which reads 0, the second one STATUS
++    return streams.packet([streams.read(0xFFF, 2)], lambda: gap)
 +
 +
 +def stray_stripe(case):
@@ -355,6 +386,12 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    reads += streams.packet([streams.read(0x000, 3)]) + status_read() + status_write(0x2) + status_read() + settle()
 +    meeting(reads, framing_block(case, 4, early=[50, 51]))
 +
++    # reads that wrap from 0xFFF, a bad first beat at c + 4 for word 1 of the first, then a clear.
++    # A read of STATUS follows the last one, because a beat after a reply bounds its later words
++    # for the meetings that come after.
++    reads = wrapped_read() + wrapped_read(48) + status_write(0x2, 48) + wrapped_read(7) + status_read() + settle()
++    meeting(reads, framing_block(case, 4, early=[0], gap=4))
++
 +    # same stimulus with right and wrong framing
 +    hcoef, vcoef = smooth(phases, 0.75)
 +    case.ingress += streams.meet() + streams.packet(
@@ -392,7 +429,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  # File writer
-@@ -325,16 +452,18 @@
+@@ -325,16 +463,18 @@
      path.write_text("\n".join(hex_lines(words, digits)) + "\n")
  
  
@@ -415,7 +452,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  
  def estimated_cycles(case, expected):
-@@ -343,16 +472,23 @@
+@@ -343,16 +483,23 @@
      ingress += sum(stripe.width + 32 for stripe in expected.stripes)
      ingress += READBACK_CYCLES_PER_WORD * len(expected.readback)
      reference = sum(item.gap + 1 for item in case.reference)
@@ -546,11 +583,12 @@ diff -ruN a/model/pyramid_model.py b/model/pyramid_model.py
                  self.rendition_samples = [[], []]
                  in_stripe = False
                  assembler = None
-@@ -202,11 +237,27 @@
+@@ -202,11 +237,33 @@
              cycle += 1
              index = beat_index
              beat_index += 1
 +            accepted = timeline.accept(position, item.gap, ready, ready_floor)
++            self.status.settle(timeline, accepted)
 +            ready = None
 +            ready_floor = 0
 +            reply = None
@@ -567,15 +605,20 @@ diff -ruN a/model/pyramid_model.py b/model/pyramid_model.py
 +                        ready = framing.Span(accepted.low + 2, high)
 +                        ready_floor = timeline.floor + 2
 +                        reply = ready
-+                        if (item.tdata >> 24) & 0xFFF == registers.STATUS:
-+                            read = self.status.event("read", timeline, position, accepted, framing.READ_DELAY)
-+                            self.status_reads.append((len(self.expected.readback) - words, read))
++
++                        # Every STATUS word of the reply, a wrapped one included
++                        address = (item.tdata >> 24) & 0xFFF
++                        first = len(self.expected.readback) - words
++                        for word in range(words):
++                            if (address + word) & 0xFFF == registers.STATUS:
++                                read = self.status.read(timeline, position, accepted, word)
++                                self.status_reads.append((first + word, read))
 +                    elif self.clears_framing(item.tdata):
 +                        self.status.event("clear", timeline, position, accepted, framing.CLEAR_DELAY)
                  continue
  
              if not in_stripe:
-@@ -219,6 +270,8 @@
+@@ -219,6 +276,8 @@
                  self.stripe_done(stripe, configs)
                  in_stripe = False
                  cycle += stripe.width + INGRESS_BUSY_AFTER_STRIPE
@@ -584,8 +627,16 @@ diff -ruN a/model/pyramid_model.py b/model/pyramid_model.py
  
      def command(self, data):
          opcode = (data >> 36) & 0xF
-@@ -234,6 +287,14 @@
-                 word = ((address + offset) << 24) | self.registers.read(address + offset)
+@@ -228,12 +287,19 @@
+             self.registers.write(address, value)
+         elif opcode == registers.OPCODE_READ:
+             count = (value & 0xFF) + 1
+-            if address + count > 0x1000:
+-                raise ValueError("readback runs past the address space")
+             for offset in range(count):
+-                word = ((address + offset) << 24) | self.registers.read(address + offset)
++                word_address = (address + offset) & 0xFFF
++                word = (word_address << 24) | self.registers.read(word_address)
                  last = offset == count - 1
                  self.expected.readback.append((int(last) << 64) | word)
 +            return count
@@ -599,7 +650,7 @@ diff -ruN a/model/pyramid_model.py b/model/pyramid_model.py
  
      def stripe_done(self, stripe, configs):
          levels = pyramid_beats(stripe, self.expected)
-@@ -245,16 +306,23 @@
+@@ -245,16 +311,23 @@
          self.expected.stripes.append(stripe)
  
      def run_reference(self, items):
@@ -655,7 +706,7 @@ diff -ruN a/model/streams.py b/model/streams.py
 diff -ruN a/tests/model/test_framing.py b/tests/model/test_framing.py
 --- a/tests/model/test_framing.py
 +++ b/tests/model/test_framing.py
-@@ -0,0 +1,136 @@
+@@ -0,0 +1,169 @@
 +# Reference framing error tests
 +
 +import numpy as np
@@ -745,6 +796,39 @@ diff -ruN a/tests/model/test_framing.py b/tests/model/test_framing.py
 +    # the count field of a three-word read has bit 1 set, and only the STATUS word carries the bit
 +    ingress = streams.idle(200) + streams.packet([streams.read(0x000, 3)]) + streams.idle(64) + read()
 +    assert status_reads(ingress, block(early=[3])) == [2, PHASES, 0, 2]
++
++
++def wrapped_read(gap=0):
++    return streams.packet([streams.read(0xFFF, 2)], lambda: gap)
++
++
++def test_read_that_wraps_to_status():
++    # 0xFFF is unmapped and reads 0, and the STATUS word carries the bit
++    ingress = streams.idle(200) + wrapped_read()
++    assert status_reads(ingress, block(early=[3])) == [0, 2]
++    assert status_reads(ingress, block()) == [0, 0]
++    assert status_reads(streams.idle(200) + clear() + wrapped_read(), block(early=[3])) == [0, 0]
++
++
++def test_wrapped_read_returns_a_set_up_to_four_cycles_after_it():
++    # read accepted at edge c = 1, whose word 1 is fetched at c + 6 or later, bad first beat at c + 4
++    assert status_reads(wrapped_read(), block(early=[0], gap=4)) == [0, 2]
++
++    # a cycle later the outcome depends on the records ahead of the reply
++    with pytest.raises(framing.OrderUnknown):
++        status_reads(wrapped_read(), block(early=[0], gap=5))
++
++
++def test_later_word_has_no_order_across_a_meeting():
++    # records can hold a reply back past the meeting, unlike its first word
++    after = block(early=[0], gap=20, seed=2)
++    after[0].hold = True
++    assert status_reads(read() + streams.meet(), block() + after) == [0]
++    with pytest.raises(framing.OrderUnknown):
++        status_reads(wrapped_read() + streams.meet(), block() + after)
++
++    # a beat after the reply bounds it again
++    assert status_reads(wrapped_read() + read() + streams.meet(), block() + after) == [0, 0, 0]
 +
 +
 +def test_first_beat_held_after_a_last_beat():
