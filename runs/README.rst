@@ -389,3 +389,12 @@ runs/signoff.csv holds sign-off's reference figures of run full7 (release 1.2), 
      - none
      - 5 router markers (corner spacing); 0 in sign-off
      - 86 added, 2 removed, 239 nets rerouted; 60.14 mW; SIGNOFF PASS
+   * - rebuild of 23 December (runs/eco1_framing.rst)
+     - clean checkout on a new machine, release 1.2 built at 91d1b84, ``make signoff`` at c4d572a, 8 threads
+     - both final databases, views and sign-off
+     - +11.0 base, +10.7 ECO
+     - 0
+     - +6.0 FF base, +7.0 FF ECO
+     - none
+     - 0 in sign-off; 5 router markers in the ECO (corner spacing)
+     - figures equal to the release checkout's; SIGNOFF PASS in both configurations

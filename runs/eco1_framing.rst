@@ -226,6 +226,30 @@ of the die's 231 windows, as it draws them) passed. Windows that the deck did no
 checked by it. That the router's own figure is not zero is a weakness of
 the stage: it does not fail on it, and leaves the judgement to sign-off.
 
+Rebuild of 23 December
+----------------------
+
+On another new machine, a clean checkout with an empty build folder built release 1.2 at
+91d1b84 (``make gds THREADS=8``, 60 minutes of stages, detailed route 20 minutes and the eco
+stage 22), and ``make signoff THREADS=8`` then ran in one piece at c4d572a. Between the two
+commits only documents, the ECO's model patch and the ``ref_framing`` vectors changed, so no
+stage of release 1.2 was built again; the views, both sign-off runs, the ECO's build and every
+project check ran in that one call, in 80 minutes::
+
+   SIGNOFF PASS pyramid_scaler: 30 passed; not applicable: frozen, antenna, levels, faults
+   eco1 repair: 5 nets freed at blocked pins, 5 wires changed, 5 router violations left; 199 nets rerouted in all
+   SIGNOFF PASS pyramid_scaler_eco1: 31 passed; not applicable: antenna, levels, faults
+   eco1-signoff: every step passed
+   signoff: every step passed
+
+``rebuilt`` passed in both configurations, so the views written on this machine equal the
+committed ones in views/ and views/eco1/. Every figure equals the release checkout's of
+22 December: base setup at SS +11.0 ps and hold at FF +6.0 ps; ECO setup at SS, TT and FF
++10.65, +169.2 and +243.1 ps, hold +21.6, +11.3 and +7.0 ps, 86 cells added, 2 removed, 239
+nets rerouted, 60.14 mW, and ``record`` 17 of 17 in both. The ECO's ``gatesim`` ran 24 runs,
+which include ``ref_framing`` with its reads that wrap from 0xFFF to ``STATUS`` (commit c4d572a),
+on the ECO's synthesized and final netlists.
+
 Not done
 --------
 

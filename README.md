@@ -12,6 +12,7 @@ Release 1.2 is signed off.
 Release 1.3 (ECO 1, `STATUS` bit 1) is signed off at commit 9106251 (see Release 1.3 below); release 1.2 is its base, and the sections below describe release 1.2 unless they say otherwise.
 Run full7 is main at commit 37292e0 built in a clean checkout at eight threads (runs/full7_sram_gating.rst).
 `signoff run signoff/pyramid_scaler.toml --release` on that build, at release commit b499bb3, gave **SIGNOFF PASS** (see Release 1.2), and `make signoff THREADS=8` at b499bb3 on the same build gave SIGNOFF PASS with every project check passed ("signoff: every step passed").
+On a clean checkout of a new machine, `make signoff THREADS=8` ran in one piece at c4d572a, after `make gds` at 91d1b84, and gave SIGNOFF PASS for both configurations, figures equal to the releases' and every project check passed (runs/eco1_framing.rst, Rebuild of 23 December).
 Against release 1.1 the workload power fell from 99.55 to 60.13 mW, because each SRAM port is now clocked only on the cycles that use it, setup at SS rose from +2.0 to +11.0 ps, and the clock tree meets its skew target.
 
 ## Targets and results
@@ -71,7 +72,8 @@ Closed:
 - The north-edge bus analysis by switching power (runs/bus_spacing.rst), with the double-spacing rule not kept.
 
 Open:
-- Release 1.3 (ECO 1, commit 9106251) is signed off: SIGNOFF PASS with `--release`, 239 nets rerouted against its goal of 250, and every project check passed (see Release 1.3 below). Open on it: the sign-off command refuses `--record` beside `--release`, so `make signoff` with `ECO1_SIGNOFF_ARGS="--record --release"` stopped at that call; the record and release runs were made on their own, and `make signoff` was not run again in one piece after the last commit. The repair route leaves five corner-spacing markers of the router's own check, which sign-off's deck and routing check do not flag.
+- Release 1.3 (ECO 1, commit 9106251) is signed off: SIGNOFF PASS with `--release`, 239 nets rerouted against its goal of 250, and every project check passed (see Release 1.3 below). `make signoff` ran in one piece at c4d572a and passed. Open on it: the repair route leaves five corner-spacing markers of the router's own check, which sign-off's deck and routing check do not flag. The sign-off command refuses `--record` beside `--release`, so `ECO1_SIGNOFF_ARGS` takes one of them at a time.
+- The ECO bench run `ref_framing` places bad beats at both limits for reads that start at `STATUS`, and at the set limit (t = c + 4) for `STATUS` as the second word of a read that wraps from 0xFFF. It places none at the other limit of a later word, because records can hold a reply back and the model then refuses the case, and no run reads `STATUS` as word 2 or later.
 - The tree builder left one clock gate of 263 to 372 unconnected in every trial of the gated-SRAM netlist (the same gate each time), and the clock stage reconnects it to the nearest leaf net of its kind and logs it; the cause in the tree builder is not known.
 - Six leaves of the tree over the clock gates, BUFx12f from the clock stage, read 70.8 to 87.0 ps at SS at the gates' clock pins once routed (run full7's eco stage). Sign-off's slew limit covers register clock pins, and timing counts these slews, but no buffer master brought such leaves under 65 ps on run full6's route.
 - The worst setup paths now run from `u_config.e0_source` into the trim engines' products through about 25 gates within 20 um; more margin there needs shallower logic in the RTL.
@@ -128,6 +130,7 @@ make signoff THREADS=8                             # both, with their views, sig
 
 `make eco1-signoff` runs the ECO's half alone. The ECO's database, GDS and views land in `build/eco1/`, and its committed abstracts are in views/eco1/ (doc/integration.rst).
 The ECO's sign-off configuration is signoff/pyramid_scaler_eco1.toml, and CI runs its lock, design and bench checks on the patched copy beside the base's.
+After the release, `ref_framing` gained reads that wrap from 0xFFF to `STATUS` (commit c4d572a). A mutant that gives bit 1 only to replies that start at `STATUS` passed the earlier run and fails the new one. Release 1.3's own sign-off ran the earlier run, and `make signoff` at c4d572a ran the new one on the RTL and both of the ECO's netlists.
 
 ## Release 1.2
 
